@@ -1,0 +1,520 @@
+.. ============================================================================
+.. spec.rst : Anteater-IME design specification
+.. ============================================================================
+
+=====================================
+Anteater-IME Design Specification
+=====================================
+
+1. Overview
+===========
+
+Anteater-IME is the integer motion-estimation partition of a camera SoC. For
+every 16x16 macroblock it searches a window of 2,048 candidate vectors
+(horizontal -32 to +31, vertical -16 to +15) and returns the best vector and
+its sum of absolute differences (SAD) for nine shapes: one 16x16, two 16x8,
+two 8x16 and four 8x8. Two identical SAD engines, A and B, run every search.
+Engine B sees every input exactly 2 cycles after engine A, and a comparator
+checks that both engines agree. A disagreement or an uncorrectable memory
+error marks the macroblock's result and raises a row retry towards the encoder
+controller.
+
+The design is built in ASAP7 for a 1.125 GHz core clock as one top level,
+``anteater_ime``, which holds eight copies of one hardened partition,
+``ime_slice``. Each slice contains one reference-window bank and one SAD lane.
+Slices ``u_slice_a0`` to ``u_slice_a3`` form engine A and ``u_slice_b0`` to
+``u_slice_b3`` form engine B.
+
+The lane follows the 16x16 SAD array of "Understanding Sources of
+Inefficiency in General-Purpose Chips" (Hameed et al., Communications of the
+ACM, October 2011), section 4, "IME Strategy": a shifting reference register
+feeds a fixed array of absolute-difference units, and the differences are
+summed in place.
+
+The ports and registers are specified in the Anteater-IME Interface
+Specification. This document specifies the function and its timing.
+
+2. Search
+=========
+
+2.1 Reference store
+-------------------
+
+The reference store holds 2,048 words of 16 luma pixels, arranged as 32 word
+columns by 64 rows. Pixel ``p`` (0 to 15, left to right) of a word occupies
+bits ``8p+7`` to ``8p``. A store column holds one 16-pixel-wide column of the
+picture for 64 picture rows. Rows 0 to 47 are searched, and rows 48 to 63 are
+written but never read by a search.
+
+The store is spread over eight banks. The word at column ``c`` and row ``r``
+is held in the bank and at the bank address given below.
+
+.. table:: Bank mapping
+
+   ============  ==============================================
+   Item          Value
+   ============  ==============================================
+   bank          ``4 * (c mod 2) + ((r / 4) mod 4)``
+   bank address  ``{c[4:1], r[5:4], r[1:0]}`` (8 bits)
+   ============  ==============================================
+
+Each bank is one ``fakeram_256x128`` for the pixels and one
+``fakeram7_256x32`` for the check bits. The check-bit macro holds the 16 check
+bits of the word in bits 15 to 0, and bits 31 to 16 are written as zero.
+
+2.2 Window
+----------
+
+A search uses a window of five consecutive store columns, ``c0`` to
+``c0 + 4`` (mod 32), and rows 0 to 47. The current macroblock lies at pixel
+columns 32 to 47 and rows 16 to 31 of the window, so its own store column is
+``c0 + 2``. A candidate with vertical component ``v`` and horizontal component
+``h`` is compared against window pixels ``(16 + v + y, 32 + h + x)`` for
+``x, y`` in 0 to 15.
+
+The first column ``c0`` advances by one for every macroblock of a picture row
+of macroblocks. The first column of a row, and the number of macroblocks in a
+row, are set through the register interface (section 4.4).
+
+2.3 Costs and best vectors
+--------------------------
+
+For each candidate, nine costs are formed from the absolute differences of
+its 256 pixels. The 8x8 costs cover the four quadrants, the 16x8 costs the top
+and bottom halves, and the 8x16 costs the left and right halves.
+
+For each shape the search returns the candidate with the smallest key
+``{cost, v + 16, h + 32}``, compared as an unsigned number. A tie in cost is
+therefore broken by the smaller vertical component and then the smaller
+horizontal component, and the result does not depend on the order in which
+candidates are visited.
+
+The SAD of a 16x16 block is at most 65,280, which fits in 16 bits. The
+results carry every cost in 16 bits.
+
+2.4 Search order
+----------------
+
+Both engines visit candidates in the same order. The search runs in four
+strips ``s`` = 0 to 3. Strip ``s`` covers the candidates with
+``h + 32`` from ``16s`` to ``16s + 15`` and reads store columns ``c0 + s``
+and ``c0 + s + 1``. Within a strip, candidate rows are visited from
+``v = -16`` down to ``v = +15``. Within candidate row ``v``, groups of
+``N`` = 4 horizontally adjacent candidates are formed in four cycles. Even
+rows (``v + 16`` even) run from left to right and odd rows from right to left.
+
+The number of candidates per cycle, ``N``, is the parameter ``CANDIDATES`` in
+the package ``ime_pkg``. The design is built at ``N`` = 4.
+
+2.5 Lane
+--------
+
+Lane ``i`` of an engine (``i`` = 0 to 3, in slice ``u_slice_ai`` or
+``u_slice_bi``) computes candidate rows ``4i`` to ``4i + 3`` of the 16x16
+block. It holds these registers.
+
+.. table:: Lane registers
+
+   ==================  ================  ===============================================
+   Register            Size              Contents
+   ==================  ================  ===============================================
+   reference           4 x 32 pixels     window rows ``v + 16 + 4i`` to ``+ 3``, two columns
+   staging             1 x 32 pixels     the next window row, collected a word at a time
+   current             4 x 16 pixels     macroblock rows ``4i`` to ``4i + 3`` of this search
+   next current        4 x 16 pixels     the same rows of the next macroblock
+   ==================  ================  ===============================================
+
+The reference register rotates rather than shifting data into fixed
+positions. With a rotation offset ``o``, reference position ``p`` (0 to 31)
+holds strip pixel ``(p + o) mod 32``, where strip pixels 0 to 15 come from
+column ``c0 + s`` and 16 to 31 from column ``c0 + s + 1``. The
+absolute-difference array is wired to fixed positions. Candidate ``k``
+(0 to ``N - 1``) of a cycle uses positions ``k`` to ``k + 15`` against
+current pixels 0 to 15, so its horizontal component is
+``h = 16s + o + k - 32``, and every reference pixel feeds exactly ``N``
+differences.
+
+Each cycle a lane forms ``64N`` absolute differences and reduces them to two
+13-bit sums per candidate, one over current pixels 0 to 7 (left) and one over
+pixels 8 to 15 (right), each across the lane's four rows.
+
+The lane's operations are listed below. At most one of the shift operations
+is applied in a cycle, and a load can be combined with any of them except
+where it targets the reference register.
+
+.. table:: Lane operations
+
+   ======================  ===========================================================
+   Operation               Effect at the end of the cycle
+   ======================  ===========================================================
+   load reference          corrected word into reference row ``j``, half ``h`` (offset 0)
+   load staging            corrected word into staging half ``h``
+   rotate left             ``o`` becomes ``o + N``
+   rotate right            ``o`` becomes ``o - N``
+   step                    rows move up by one, staging enters row 3 at offset ``16 - N``
+                           (``lane_step_offset`` = 1) or 0
+   swap                    current takes the next current copy
+   load current row        one 16-pixel row into the next current copy
+   ======================  ===========================================================
+
+The loaded word is the lane input word after single-error correction (section
+2.7). A load into the reference register writes half ``h`` of row ``j`` with
+offset 0, that is, positions ``16h`` to ``16h + 15``.
+
+2.6 Lane schedule
+-----------------
+
+The sequencer drives every lane of an engine with the same operations in the
+same cycle, and only the words differ. The schedule of one macroblock, as seen
+at the lane input register, is given below. ``t`` counts cycles from the
+first fill cycle of the strip.
+
+.. table:: Lane schedule of one strip
+
+   ===============  ==========  ==================================================  ===================
+   Cycle ``t``      Compute     Load (lane ``i``)                                   Shift
+   ===============  ==========  ==================================================  ===================
+   0 to 7           no          reference row ``t/2``, half ``t mod 2``, from       none
+                                store row ``4i + t/2``, column ``c0+s+(t mod 2)``
+   8 + 4v' + k      yes         k = 0, 1 and ``v'`` < 31: staging half ``k``, from  k < 3: rotate left
+                                store row ``v' + 4i + 4``, column ``c0+s+k``        (``v'`` even) or right
+                                                                                    (odd). k = 3: step,
+                                                                                    offset 1 when
+                                                                                    ``v'`` even, none
+                                                                                    when ``v'`` = 31
+   ===============  ==========  ==================================================  ===================
+
+Here ``v' = v + 16`` runs from 0 to 31 and ``k`` from 0 to 3. A strip takes
+136 cycles and a macroblock 544. The swap is issued with cycle 0 of strip 0.
+In a compute cycle the lane forms the candidates of the register state that
+the cycle starts with, and the result of that state appears at the lane's sum
+outputs ``LANE_SUM_LATENCY`` = 3 cycles later. At ``t = 8 + 4v' + k`` the
+offset is ``4k`` on even rows and ``12 - 4k`` on odd rows, so the candidates
+of that cycle have ``h + 32 = 16s + offset + (0 to 3)``.
+
+The store row read in a compute cycle lies in bank group
+``((v' + 4i + 4) / 4) mod 4``, which differs for the four lanes, and the two
+columns lie in banks of opposite parity. The eight reads of one candidate row
+therefore fall in eight different banks, and every bank is read at most once
+in four cycles. In the fill cycles lane ``i`` reads only banks ``i`` and
+``4 + i``.
+
+2.7 Check bits
+--------------
+
+Each 128-bit word is stored as two (72,64) extended Hamming words. Data bits
+63 to 0 of the word form code word 0 and bits 127 to 64 code word 1. The
+check bits of code word ``w`` are bits ``8w + 7`` to ``8w`` of the 16-bit
+check field, and the 144-bit stored word is ``{check[15:0], data[127:0]}``.
+
+Within a code word, data bit ``d`` (0 to 63) is given the ``d``-th position,
+in ascending order, among positions 1 to 71 that are not powers of two. Check
+bit ``j`` (0 to 6) is the exclusive OR of the data bits whose position has bit
+``j`` set. Check bit 7 is the exclusive OR of all 64 data bits and check bits
+0 to 6.
+
+A decoder recomputes check bits 0 to 6 and forms the syndrome ``S`` as the
+exclusive OR of the recomputed and the stored bits, and the parity ``P`` as
+the exclusive OR of all 72 stored bits.
+
+.. table:: Decoder outcome
+
+   ============  ==============  ==============================================
+   ``S``         ``P``           Outcome
+   ============  ==============  ==============================================
+   0             0               no error
+   any           1               single error, corrected (``S`` = 0: check bit 7)
+   not 0         0               double error, uncorrectable, data passed as read
+   ============  ==============  ==============================================
+
+A syndrome that points at a check-bit position, or beyond position 71, with
+``P`` = 1 is treated as a single error in a check bit and leaves the data as
+read. Every lane decodes the word in its input register in every load cycle.
+A corrected error and an uncorrectable error are each reported once per
+loaded word.
+
+3. Pipeline
+===========
+
+3.1 Read latency
+----------------
+
+The read latency, from the sequencer's address register to the engine A lane
+input register, is 5 cycles from every bank.
+
+.. table:: Read pipeline
+
+   =====  ====================================  =========
+   Edge   Register                              Level
+   =====  ====================================  =========
+   0      sequencer address and control         top
+   1      bank input register                   slice
+   2      SRAM read                             slice
+   3      bank output register                  slice
+   4      crossbar register (row port)          top
+   5      lane input register, engine A         slice
+   7      lane input register, engine B         slice
+   =====  ====================================  =========
+
+The requirements allow up to 8 cycles. The 3 spare cycles are not used,
+because the farthest bank sets the latency of every bank. The lane controls
+are delayed at the top by the same number of cycles as the data, so a lane
+receives a word and its operation in the same cycle.
+
+3.2 Bank access
+---------------
+
+Search reads have fixed slots and always win. A refill write is issued from
+the same address register stage, to one bank at a time, in a cycle in which
+the search does not read that bank. The write data bus is shared by all eight
+slices, and each slice has its own enable, write and address inputs.
+
+3.3 Merge and comparison
+------------------------
+
+Each engine's merge unit adds the four lanes' sums into nine costs for each of
+the ``N`` candidates of a cycle and keeps the best key per shape. After the
+last candidate of a search, the nine best keys of engine A are delayed by
+2 cycles and compared with those of engine B. The result carries engine A's
+keys.
+
+3.4 Throughput
+--------------
+
+A search takes 544 cycles at the lane input. The next search can start in the
+cycle after the last compute cycle when its five columns are committed, its
+macroblock is loaded into every lane's next current copy in both engines, and
+the result queue has room. The sustained rate is then 544 cycles per
+macroblock, against a requirement of 570.
+
+4. Window, refill and flush
+===========================
+
+4.1 Refill
+----------
+
+The DMA writes one word per beat at refill address
+``{commit, c[4:0], r[5:0]}``. The refill unit holds two beats, encodes the
+check bits and writes the head beat into its bank when the bank is free and
+the column is not committed. A write with the commit bit set marks its column
+committed after the write. The DMA is expected to write each column's rows in
+any order with the commit bit only on the last beat of the column.
+
+A write into a committed column is held until the commit clears, so a search
+never sees a partial or overwritten column.
+
+4.2 Search start
+----------------
+
+A search starts only when every one of its five columns is committed, its
+macroblock is loaded into both engines, the result queue has room for its
+result, search is enabled, and no row retry is pending.
+
+4.3 Commit clearing
+-------------------
+
+When the search with first column ``c0`` ends, the commit of column ``c0`` is
+cleared, because no later search of the row uses it. When the last search of
+a row ends, the commits of all five of its columns are cleared. Every other
+commit is kept, so columns that the DMA has already written for the next row
+stay valid.
+
+4.4 Row geometry
+----------------
+
+Software writes the number of macroblocks per row and the first column of the
+next row into holding registers ahead of time. When the count of a row
+completes, the sequencer loads both values for the next row. A flush also
+loads both values, so software writes the retried row's values before it
+requests the flush, and the following row's values after the flush has
+completed.
+
+4.5 Row retry
+-------------
+
+A lockstep mismatch or an uncorrectable error raises a row retry. The result
+of that macroblock is marked, and no new search starts until a flush. Searches
+already started complete and deliver their results.
+
+4.6 Flush
+---------
+
+A flush is requested through the control register and is carried out once
+the block is idle, that is, when no search is running and no result is held.
+The flush empties the refill buffer and the current buffer, clears every
+commit and the retry, and loads the row geometry. After the flush the block
+accepts and discards refill and macroblock beats until software writes the
+resume bit, so that beats already on their way from the previous row cannot
+enter the retried row. Software sets resume once both senders have stopped
+and restarted from the retried row's first beat.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The core clock ``clk`` runs at 888.889 ps. The AXI clock ``axi_clk`` runs at
+1777.778 ps, and its rising edges coincide with every other rising edge of
+``clk``. Both come from one source and are timed together, with no clock
+groups and no synchronizers between them.
+
+A toggle register in the AXI domain and its copy in the core domain form the
+phase flag. The flag is set in the ``clk`` cycle that ends on a shared edge.
+A strobe from the AXI domain acts in the core domain only in that cycle, so
+it acts once. Core status is held in registers and counters that the AXI
+domain reads directly, so no event is lost.
+
+5.2 Resets
+----------
+
+Both resets are synchronous and active low. ``rst_n`` resets the core domain
+and ``axi_rst_n`` the AXI domain. Each can be asserted alone.
+
+.. table:: Reset behaviour
+
+   ==================  ======================================================
+   Reset               Effect
+   ==================  ======================================================
+   ``rst_n``           searches, refill buffer, current buffer, commits,
+                       result queue, error counters and status cleared.
+                       ``refill_ready``, ``mb_ready`` and ``res_valid`` are
+                       low while it is asserted. The AXI address and write
+                       ready outputs are also low, so no command is accepted
+                       for logic in reset. The active row geometry takes the
+                       holding registers' values.
+   ``axi_rst_n``       AXI handshakes, holding registers and control return
+                       to their reset values. Every AXI ready and valid output
+                       is low while it is asserted. The core keeps running.
+   ==================  ======================================================
+
+SRAM contents survive a reset, but commits do not. Each ready and valid output
+is gated by its reset at the port, because a synchronous reset would otherwise
+leave it high in the first cycle of reset. Reset is part of every clock-gate
+enable, so no gated register escapes it.
+
+5.3 Modes
+---------
+
+The functional mode ``func`` runs both clocks at their periods with
+``scan_en`` low. The scan shift mode ``shift`` runs both clocks at 10 ns with
+``scan_en`` high. Every flip-flop is a scan flip-flop with a synchronous reset
+or none. Every clock gate is an ``ICGx1_ASAP7_75t_R`` with its SE pin on
+``scan_en``. Each slice has 4 chains and the top 6 chains of its own. No chain
+is longer than about 1,500 flip-flops.
+
+6. Top units
+============
+
+6.1 Units
+---------
+
+The top contains the units below. Each is one module in its own file.
+
+.. table:: Top units
+
+   ========================  ========================================================
+   Module                    Function
+   ========================  ========================================================
+   ``ime_refill``            refill input buffer, check-bit encoder, column commits
+   ``ime_sequencer``         search schedule, bank access register, row geometry,
+                             flush, discard and retry state
+   ``ime_crossbar``          row ports, engine B delay of words and lane controls,
+                             memory fault injection
+   ``ime_current_buffer``    macroblock input buffer, 16-beat store, current-row
+                             buses of both engines
+   ``ime_merge``             nine costs per candidate and the best key per shape,
+                             one instance per engine
+   ``ime_comparator``        engine comparison, error flags of each search,
+                             lockstep fault injection
+   ``ime_result_queue``      result formatting, two-result queue, result port
+   ``ime_axi_registers``     AXI4-Lite slave and the AXI-domain registers
+   ``ime_core_registers``    phase flag, command strobes, error status, counters,
+                             safety outputs
+   ========================  ========================================================
+
+6.2 Issue stage
+---------------
+
+The sequencer steps through the schedule of section 2.6 one entry per cycle.
+An entry is issued at edge 0 of the read pipeline (section 3.1) into the bank
+access register and the control register. The bank access register holds, for
+each bank, an enable, a write flag and an 8-bit address, and one shared
+144-bit write word. The control register holds the lane controls, the row
+port selects and the search tag.
+
+.. table:: Search tag
+
+   ===============  =====  ======================================================
+   Field            Width  Meaning
+   ===============  =====  ======================================================
+   ``compute``      1      the entry is a compute cycle
+   ``first``        1      first compute cycle of the search
+   ``last``         1      last compute cycle of the search
+   ``search_id``    1      toggles from one search to the next
+   ``row``          5      ``v + 16``
+   ``column``       6      ``h + 32`` of candidate 0 (``16s`` plus the offset)
+   ===============  =====  ======================================================
+
+The crossbar delays the lane controls by 4 cycles to engine A and by 6 cycles
+to engine B, and the row port selects by 3 cycles. The tag reaches merge A
+8 cycles after issue, together with the lane sums of that entry, and merge B
+2 cycles later.
+
+The sequencer issues a refill write in an issue cycle in which the refill
+unit offers a write, the write's column is not committed, and the write's bank
+is not read by the entry being issued. The refill unit then drops the beat
+and, for a commit beat, marks the column committed at the same edge.
+
+6.3 Unit signals
+----------------
+
+The signals between the top units are listed below. All are synchronous to
+``clk``, except those of ``ime_axi_registers`` marked AXI.
+
+.. table:: Signals between top units
+
+   ===========================  ==============================  ==========================================
+   Signal                       From, to                        Meaning
+   ===========================  ==============================  ==========================================
+   ``refill_offer``             refill, sequencer               head beat can be written (not committed)
+   ``refill_bank``              refill, sequencer               bank of the head beat
+   ``refill_bank_addr``         refill, sequencer               bank address of the head beat
+   ``refill_code``              refill, sequencer               encoded 144-bit word of the head beat
+   ``refill_grant``             sequencer, refill               head beat written at this edge
+   ``commit_clear``             sequencer, refill               32-bit mask of commits to clear
+   ``committed``                refill, sequencer               32-bit commit flags
+   ``flush``                    sequencer, all                  one-cycle flush pulse
+   ``discarding``               sequencer, refill, current      accept and drop input beats
+   ``next_ready``               current, sequencer              next macroblock loaded in both engines
+   ``next_free``                sequencer, current              the swap has taken the next copy
+   ``result_done``              result queue, sequencer         last beat of a result left the port
+   ``search_enable``            core registers, sequencer       ``CONTROL`` bit 0
+   ``geometry``                 AXI registers, sequencer        holding registers (AXI)
+   ``command_*``                core registers, sequencer       one-cycle flush, resume, clear strobes
+   ``inject_*``                 core registers, crossbar,       arm strobe and fields
+                                comparator
+   ``retry_event``              comparator, sequencer           a result raised a retry
+   ``search_errors``            comparator, core registers      per result: corrected, uncorrectable,
+                                                                mismatch
+   ``lane_ecc_*``               slices A, core registers        per-word error flags of engine A
+   ===========================  ==============================  ==========================================
+
+6.4 Flow control
+----------------
+
+The sequencer counts searches that have started and whose result has not yet
+left the result port. A search starts only while fewer than two are
+outstanding, so the result queue never overflows. The block is idle when none
+is outstanding.
+
+The current buffer loads a macroblock into the next current copy of the four
+engine A lanes, one row per cycle with ``lane_cur_row`` = row mod 4 and the
+load enable of slice row / 4, and repeats every load on engine B's bus
+2 cycles later. It starts the next macroblock's loads only after
+``next_free``, which the sequencer raises once the swap of the search that
+consumes the previous copy has reached both engines.
+
+The search errors of a result are collected by ``search_id``, because the
+loads of the next search begin while the sums of the previous one are still in
+the pipeline.

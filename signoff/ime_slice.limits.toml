@@ -1,0 +1,27 @@
+# ime_slice: one reference-window bank and one SAD lane, hardened partition
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram7_256x32 = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.888889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
