@@ -43,4 +43,40 @@ package ime_pkg;
   localparam int TOP_SCAN_CHAINS   = 6;
   localparam int SCAN_CHAINS       = 8 * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
+  // Lane shift codes
+  localparam logic [1:0] SHIFT_NONE  = 2'd0;
+  localparam logic [1:0] SHIFT_LEFT  = 2'd1;
+  localparam logic [1:0] SHIFT_RIGHT = 2'd2;
+  localparam logic [1:0] SHIFT_STEP  = 2'd3;
+
+  // SEC-DED code words
+  localparam int ECC_WORDS         = 2;
+  localparam int ECC_DATA_BITS     = 64;
+  localparam int ECC_CHECK_BITS    = 8;
+  localparam int ECC_SYNDROME_BITS = 7;
+
+  // Data bit d takes the d-th position from 1 to 71 that is not a power of two
+  function automatic int ecc_position(int data_bit);
+    int count;
+    int position;
+    count    = 0;
+    position = 0;
+    for (int p = 1; p < 72; p++) begin
+      if ((p & (p - 1)) != 0) begin
+        if (count == data_bit)
+          position = p;
+        count++;
+      end
+    end
+    return position;
+  endfunction
+
+  // Data bits that check bit j covers
+  function automatic logic [ECC_DATA_BITS-1:0] ecc_check_mask(int check_bit);
+    logic [ECC_DATA_BITS-1:0] mask;
+    for (int d = 0; d < ECC_DATA_BITS; d++)
+      mask[d] = ((ecc_position(d) >> check_bit) & 1) != 0;
+    return mask;
+  endfunction
+
 endpackage

@@ -1,0 +1,108 @@
+# ============================================================================
+# anteater_ime_func.sdc : top constraints in functional mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+set clk_period     888.889
+set axi_clk_period 1777.778
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# The AXI clock comes from the same source as clk at half its rate, and its
+# rising edges coincide with every other clk edge. Both are timed together.
+create_clock -name axi_clk -period $axi_clk_period -waveform [list 0 $clk_period] [get_ports axi_clk]
+set_clock_uncertainty -setup 27 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan shift is timed in its own mode, so the functional mode holds scan_en low.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+set core  [at_mean_arrival clk]
+set axi   [at_mean_arrival axi_clk]
+
+# ----------------------------------------------------------------------------
+# Reference refill
+# ----------------------------------------------------------------------------
+set refill_inputs [get_ports {refill_valid refill_addr[*] refill_data[*]}]
+set_input_delay  {*}$core -max 489 $refill_inputs
+set_input_delay  {*}$core -min 0   $refill_inputs
+set_output_delay {*}$core -max 489 [get_ports refill_ready]
+set_output_delay {*}$core -min 0   [get_ports refill_ready]
+
+# ----------------------------------------------------------------------------
+# Current macroblock
+# ----------------------------------------------------------------------------
+set mb_inputs [get_ports {mb_valid mb_data[*]}]
+set_input_delay  {*}$core -max 356 $mb_inputs
+set_input_delay  {*}$core -min 0   $mb_inputs
+set_output_delay {*}$core -max 356 [get_ports mb_ready]
+set_output_delay {*}$core -min 0   [get_ports mb_ready]
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+set res_outputs [get_ports {res_valid res_data[*]}]
+set_input_delay  {*}$core -max 356 [get_ports res_ready]
+set_input_delay  {*}$core -min 0   [get_ports res_ready]
+set_output_delay {*}$core -max 356 $res_outputs
+set_output_delay {*}$core -min 0   $res_outputs
+
+# ----------------------------------------------------------------------------
+# AXI4-Lite
+# ----------------------------------------------------------------------------
+set axi_inputs  [get_ports s_axi_* -filter "direction == input"]
+set axi_outputs [get_ports s_axi_* -filter "direction == output"]
+set_input_delay  {*}$axi -max 889 $axi_inputs
+set_input_delay  {*}$axi -min 0   $axi_inputs
+set_output_delay {*}$axi -max 889 $axi_outputs
+set_output_delay {*}$axi -min 0   $axi_outputs
+
+# ----------------------------------------------------------------------------
+# Safety outputs
+# ----------------------------------------------------------------------------
+set_output_delay {*}$core -max 489 [get_ports safety_*]
+set_output_delay {*}$core -min 0   [get_ports safety_*]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# Each reset gates its domain's ready and valid outputs at the port. Its late
+# arrival is set to a quarter of its clock's period or less, so that the gate
+# and the wire to the south edge fit in front of the 489 ps refill_ready budget
+# (888.9 - 178 - 489 - 27 = 195 ps) and the AXI outputs' 889 ps budget
+# (1777.8 - 444 - 889 - 27 = 418 ps).
+set_input_delay {*}$core -max 178 [get_ports rst_n]
+set_input_delay {*}$core -min 0   [get_ports rst_n]
+set_input_delay {*}$axi  -max 444 [get_ports axi_rst_n]
+set_input_delay {*}$axi  -min 0   [get_ports axi_rst_n]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set_input_delay  {*}$core -max 444 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max 444 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0   [get_ports scan_out[*]]

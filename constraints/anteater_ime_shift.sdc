@@ -1,0 +1,67 @@
+# ============================================================================
+# anteater_ime_shift.sdc : top constraints in scan shift mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Shift clocks
+# ----------------------------------------------------------------------------
+set shift_period 10000.0
+
+create_clock -name clk -period $shift_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name axi_clk -period $shift_period [get_ports axi_clk]
+set_clock_uncertainty -setup 27 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Every scan flop shifts and every clock gate is open while scan_en is high.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+set core [at_mean_arrival clk]
+set axi  [at_mean_arrival axi_clk]
+set half_period [expr {0.5 * $shift_period}]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set_input_delay  {*}$core -max $half_period [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core -min 0            [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max $half_period [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0            [get_ports scan_out[*]]
+
+# ----------------------------------------------------------------------------
+# Functional ports
+# ----------------------------------------------------------------------------
+set core_inputs  [get_ports {rst_n refill_* mb_* res_*} -filter "direction == input"]
+set core_outputs [get_ports {refill_* mb_* res_* safety_*} -filter "direction == output"]
+set_input_delay  {*}$core -max $half_period $core_inputs
+set_input_delay  {*}$core -min 0            $core_inputs
+set_output_delay {*}$core -max $half_period $core_outputs
+set_output_delay {*}$core -min 0            $core_outputs
+
+set axi_inputs  [get_ports {axi_rst_n s_axi_*} -filter "direction == input"]
+set axi_outputs [get_ports s_axi_* -filter "direction == output"]
+set_input_delay  {*}$axi -max $half_period $axi_inputs
+set_input_delay  {*}$axi -min 0            $axi_inputs
+set_output_delay {*}$axi -max $half_period $axi_outputs
+set_output_delay {*}$axi -min 0            $axi_outputs

@@ -1,0 +1,56 @@
+# ============================================================================
+# pdn_anteater_ime.tcl : top power grid on M8 and M9 down to the slices
+# ============================================================================
+
+source flow/settings_anteater_ime.tcl
+source flow/platform.tcl
+
+read_db $build_dir/2_floorplan.odb
+prepare_design
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# Rails on M1 and M2 feed the band's cells through M5 straps. M8 and M9 carry
+# the supply over the whole outline and are the top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width \
+    -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M8 -width $upper_width -pitch $upper_pitch \
+    -offset [expr {$upper_pitch / 4.0}]
+add_pdn_stripe -grid core -layer M9 -width $upper_width -pitch $upper_pitch \
+    -offset [expr {$upper_pitch / 4.0}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 $strap_layer]
+add_pdn_connect -grid core -layers [list $strap_layer M8]
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+# Each slice's M5 straps are its supply pins, joined to the M8 straps above.
+set block_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend block_masters [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name slices -macro -cells [lsort -unique $block_masters] \
+    -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid slices -layers [list $strap_layer M8]
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/3_pdn.odb

@@ -1,0 +1,69 @@
+# ============================================================================
+# platform.tcl : ASAP7 technology, libraries and corners for OpenROAD
+# ============================================================================
+
+set_thread_count 8
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set macros       {fakeram_256x128 fakeram7_256x32}
+
+source $platform_dir/liberty_suppressions.tcl
+
+# ----------------------------------------------------------------------------
+# Technology and cells
+# ----------------------------------------------------------------------------
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform_dir/lef/$macro.lef
+}
+foreach block $blocks {
+    read_lef build/$block/$block.lef
+}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Cell libraries come first, because they set the time and capacitance units
+# (ps, fF) in which the SDC is written.
+if {![info exists corners]} {
+    set corners {SS FF}
+}
+define_corners {*}$corners
+
+foreach corner $corners {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+
+    # The SRAMs have one typical view, so every corner reads it.
+    foreach macro $macros {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    foreach block $blocks {
+        read_liberty -corner $corner build/$block/${block}_[string tolower $corner].lib
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Cell choice and wire models
+# ----------------------------------------------------------------------------
+# Both need a linked design, so each stage calls this after loading it.
+# Sub-unit drives crowd the pins, DFFHQx4 has no scan twin, and clock gates stay
+# the ICGx1 of the RTL's wrappers. The platform takes clock wires at 51 ohm/um,
+# but the tree is routed on M5, which has 19.
+proc prepare_design {} {
+    set_dont_use {
+        *x1p*_ASAP7*  *xp*_ASAP7*  DFFHQx4_ASAP7*  DFFLQ*  DFFASRHQN*
+        SDFL*  ICG*  DHL*  DLL*
+    }
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+}

@@ -1,0 +1,55 @@
+# ============================================================================
+# settings_anteater_ime.tcl : top flow settings by stage
+# ============================================================================
+
+set design    anteater_ime
+set build_dir build/anteater_ime
+set blocks    {ime_slice}
+set sdc_func  constraints/anteater_ime_func.sdc
+set sdc_shift constraints/anteater_ime_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline is 4:3 and set by the two slice rows and the band between them.
+set aspect_ratio   [expr {4.0 / 3.0}]
+set slice_gap      2.0
+# place_macro snaps each slice by up to two M5 pitches, so the spine is drawn
+# a little under the 12 um limit.
+set spine_width    11.9
+set band_height    50.0
+set max_channel    12.0
+set south_pin_file constraints/anteater_ime_south.pins
+set south_layers   {M3 M5 M7}
+set west_layers    {M4 M6}
+set west_prefixes  {s_axi_ safety_ scan_ clk rst_n axi_clk axi_rst_n}
+set tap_distance   25
+set macro_halo     1.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set strap_layer   M5
+set strap_width   0.12
+set strap_pitch   5.4
+set strap_offset  0.3
+set upper_width   1.6
+set upper_pitch   20.0
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+set place_density      0.55
+set min_routing_layer  M2
+set max_routing_layer  M7
+set min_clock_layer    M4
+set setup_margin       0.0
+set max_slvt_fraction  0.32
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains       6
+set scan_first_chain  32
+set max_chain_length  1500
+set scan_row_band     5.4

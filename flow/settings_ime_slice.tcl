@@ -1,0 +1,55 @@
+# ============================================================================
+# settings_ime_slice.tcl : slice flow settings by stage
+# ============================================================================
+
+set design    ime_slice
+set build_dir build/ime_slice
+set blocks    {}
+set sdc_func  constraints/ime_slice_func.sdc
+set sdc_shift constraints/ime_slice_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Utilization counts cells, taps and SRAMs over the core. The outline is sized
+# for the placed cell area plus 15% growth to routing.
+set target_utilization 0.54
+set area_growth        1.15
+set macro_halo         2.0
+set edge_margin        0.54
+# Pins use M5 alone. A mirrored copy lands on the top's tracks only if every
+# pin layer needs the same shift, which M3 and M5 together never allow.
+set pin_layers         {M5}
+set pin_edge           north
+set tap_distance       25
+
+# The slice is made taller than its SRAM column where that lets the top, two
+# rows of four slices with the band between them, come out 4:3.
+set top_band_height    50.0
+set top_row_channels   16.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set strap_layer   M5
+set strap_width   0.12
+set strap_pitch   2.976
+set strap_offset  1.5
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+set place_density      0.62
+set min_routing_layer  M2
+set max_routing_layer  M5
+set min_clock_layer    M4
+set setup_margin       0.0
+set max_slvt_fraction  0.32
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains       4
+set scan_first_chain  0
+set max_chain_length  1500
+set scan_row_band     5.4

@@ -1,0 +1,19 @@
+// ============================================================================
+// ime_clock_gate.sv : clock gate wrapper around the kit ICG cell
+// ============================================================================
+
+module ime_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .CLK  (clk)
+  );
+
+endmodule

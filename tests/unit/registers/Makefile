@@ -1,0 +1,15 @@
+# ============================================================================
+# Makefile : register unit test
+# ============================================================================
+
+ROOT  := ../../..
+BUILD := $(ROOT)/build/unit/registers
+RTL   := $(ROOT)/rtl/ime_pkg.sv $(ROOT)/rtl/ime_axi_registers.sv $(ROOT)/rtl/ime_core_registers.sv
+
+.PHONY: test
+test:
+	mkdir -p $(BUILD)
+	verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_registers --Mdir $(BUILD) -o tb_registers \
+	  $(RTL) tb_registers.sv
+	$(BUILD)/tb_registers

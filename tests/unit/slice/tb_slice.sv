@@ -1,0 +1,387 @@
+// ============================================================================
+// tb_slice.sv : slice unit test of bank access and lane schedule
+// ============================================================================
+
+module tb_slice;
+  import ime_pkg::*;
+
+  localparam int N            = CANDIDATES;
+  localparam int LANE         = 1;
+  localparam int FILL         = 2 * REF_ROWS;
+  localparam int ROW_STEPS    = 32;
+  localparam int STRIP_CYCLES = FILL + ROW_STEPS * STEPS_PER_ROW;
+  localparam int STRIPS       = 5;
+  localparam int BANK_WORDS   = 24;
+  localparam int RESET_AT     = 50;
+  localparam int RESET_CYCLES = 3;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic                         clk                    = 1'b0;
+  logic                         rst_n                  = 1'b0;
+  logic [SLICE_SCAN_CHAINS-1:0] scan_out;
+  logic                         bank_enable            = 1'b0;
+  logic                         bank_write             = 1'b0;
+  logic [BANK_ADDR_BITS-1:0]    bank_addr              = '0;
+  logic [CODE_BITS-1:0]         bank_wdata             = '0;
+  logic [CODE_BITS-1:0]         bank_rdata;
+  logic [CODE_BITS-1:0]         lane_word              = '0;
+  logic                         lane_load              = 1'b0;
+  logic                         lane_load_stage        = 1'b0;
+  logic [1:0]                   lane_load_row          = '0;
+  logic                         lane_load_half         = 1'b0;
+  logic [1:0]                   lane_shift             = SHIFT_NONE;
+  logic                         lane_step_offset       = 1'b0;
+  logic                         lane_compute           = 1'b0;
+  logic                         lane_swap              = 1'b0;
+  logic                         lane_cur_load          = 1'b0;
+  logic [1:0]                   lane_cur_row           = '0;
+  logic [WORD_BITS-1:0]         lane_cur_data          = '0;
+  logic [LANE_SUM_BITS-1:0]     lane_sum;
+  logic                         lane_ecc_corrected;
+  logic                         lane_ecc_uncorrectable;
+
+  always #1 clk = ~clk;
+
+  ime_slice dut (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .scan_en                (1'b0),
+    .scan_in                ('0),
+    .scan_out               (scan_out),
+    .bank_enable            (bank_enable),
+    .bank_write             (bank_write),
+    .bank_addr              (bank_addr),
+    .bank_wdata             (bank_wdata),
+    .bank_rdata             (bank_rdata),
+    .lane_word              (lane_word),
+    .lane_load              (lane_load),
+    .lane_load_stage        (lane_load_stage),
+    .lane_load_row          (lane_load_row),
+    .lane_load_half         (lane_load_half),
+    .lane_shift             (lane_shift),
+    .lane_step_offset       (lane_step_offset),
+    .lane_compute           (lane_compute),
+    .lane_swap              (lane_swap),
+    .lane_cur_load          (lane_cur_load),
+    .lane_cur_row           (lane_cur_row),
+    .lane_cur_data          (lane_cur_data),
+    .lane_sum               (lane_sum),
+    .lane_ecc_corrected     (lane_ecc_corrected),
+    .lane_ecc_uncorrectable (lane_ecc_uncorrectable)
+  );
+
+  `include "ecc_model.svh"
+
+  // ==========================================================================
+  // Test data and expectations
+  // ==========================================================================
+
+  // Strip j searches window[j] (48 rows of two store columns) with the four
+  // macroblock rows block[j] of lane LANE
+  logic [PIXEL_BITS-1:0]    window [STRIPS][WINDOW_ROWS][REF_PIXELS];
+  logic [PIXEL_BITS-1:0]    block  [STRIPS][REF_ROWS][WORD_PIXELS];
+  logic [CODE_BITS-1:0]     memory [BANK_WORDS];
+
+  // Expectations are keyed by the cycle in which the output is sampled
+  logic [LANE_SUM_BITS-1:0] expect_sum [int];
+  logic [CODE_BITS-1:0]     expect_rdata [int];
+  logic [1:0]               expect_flags [int];
+  logic [LANE_SUM_BITS-1:0] held_sum;
+  logic [CODE_BITS-1:0]     held_rdata;
+  bit                       sum_valid  = 0;
+  bit                       held_valid = 0;
+  int                       cycle      = 0;
+  int                       loads      = 0;
+  int                       checks     = 0;
+  int                       errors     = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 12)
+      $display("FAIL cycle %0d: %s", cycle, message);
+  endtask
+
+  // Cost sums of one compute cycle, straight from the window geometry
+  function automatic logic [LANE_SUM_BITS-1:0] model_sums(int strip, int row, int step);
+    logic [LANE_SUM_BITS-1:0] sums;
+    int                       offset;
+    int                       total;
+    int                       difference;
+    offset = row % 2 == 0 ? N * step : STEP_OFFSET - N * step;
+    for (int k = 0; k < N; k++) begin
+      for (int side = 0; side < 2; side++) begin
+        total = 0;
+        for (int r = 0; r < REF_ROWS; r++) begin
+          for (int x = 8 * side; x < 8 * side + 8; x++) begin
+            difference = int'(window[strip][row + 4*LANE + r][offset + k + x]) - int'(block[strip][r][x]);
+            total += difference < 0 ? -difference : difference;
+          end
+        end
+        sums[(2*k + side)*SUM_BITS +: SUM_BITS] = SUM_BITS'(total);
+      end
+    end
+    return sums;
+  endfunction
+
+  function automatic logic [WORD_BITS-1:0] window_word(int strip, int row, int half);
+    logic [WORD_BITS-1:0] word;
+    for (int p = 0; p < WORD_PIXELS; p++)
+      word[8*p +: 8] = window[strip][row][16*half + p];
+    return word;
+  endfunction
+
+  function automatic logic [WORD_BITS-1:0] block_word(int strip, int row);
+    logic [WORD_BITS-1:0] word;
+    for (int p = 0; p < WORD_PIXELS; p++)
+      word[8*p +: 8] = block[strip][row][p];
+    return word;
+  endfunction
+
+  function automatic logic [CODE_BITS-1:0] random_code();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // ==========================================================================
+  // Cycle driver
+  // ==========================================================================
+
+  // Outputs are sampled and new inputs driven on the falling edge. Inputs
+  // driven in cycle d are captured at the rising edge that ends it. The sums
+  // and the bank word hold between results, so they are checked in every
+  // cycle once a first result is known.
+  task automatic check_outputs();
+    logic [1:0] flags;
+    if (expect_sum.exists(cycle)) begin
+      held_sum  = expect_sum[cycle];
+      sum_valid = 1;
+    end
+    if (sum_valid) begin
+      checks++;
+      if (lane_sum !== held_sum)
+        fail($sformatf("lane_sum %h, expected %h", lane_sum, held_sum));
+    end
+    if (expect_rdata.exists(cycle)) begin
+      held_rdata = expect_rdata[cycle];
+      held_valid = 1;
+    end
+    if (held_valid) begin
+      checks++;
+      if (bank_rdata !== held_rdata)
+        fail($sformatf("bank_rdata %h, expected %h", bank_rdata, held_rdata));
+    end
+    flags = expect_flags.exists(cycle) ? expect_flags[cycle] : 2'b00;
+    checks++;
+    if ({lane_ecc_uncorrectable, lane_ecc_corrected} !== flags)
+      fail($sformatf("ECC flags %b%b, expected %b", lane_ecc_uncorrectable, lane_ecc_corrected, flags));
+  endtask
+
+  // Don't-care inputs get random values
+  task automatic next_cycle();
+    @(negedge clk);
+    cycle++;
+    check_outputs();
+    bank_enable      = 1'b0;
+    bank_write       = 1'(($urandom));
+    bank_addr        = BANK_ADDR_BITS'($urandom);
+    bank_wdata       = random_code();
+    lane_word        = random_code();
+    lane_load        = 1'b0;
+    lane_load_stage  = 1'($urandom);
+    lane_load_row    = 2'($urandom);
+    lane_load_half   = 1'($urandom);
+    lane_shift       = SHIFT_NONE;
+    lane_step_offset = 1'($urandom);
+    lane_compute     = 1'b0;
+    lane_swap        = 1'b0;
+    lane_cur_load    = 1'b0;
+    lane_cur_row     = 2'($urandom);
+    lane_cur_data    = WORD_BITS'(random_code());
+  endtask
+
+  task automatic bank_access(input logic write, input int address);
+    bank_enable = 1'b1;
+    bank_write  = write;
+    bank_addr   = BANK_ADDR_BITS'(address);
+    if (write) begin
+      memory[address] = random_code();
+      bank_wdata      = memory[address];
+    end else begin
+      expect_rdata[cycle + 3] = memory[address];
+    end
+  endtask
+
+  task automatic load_current(input int strip, input int row);
+    lane_cur_load = 1'b1;
+    lane_cur_row  = 2'(row);
+    lane_cur_data = block_word(strip, row);
+  endtask
+
+  // Every fifth load carries a single-bit error. A double error replaces the
+  // window pixels by the word as the decoder passes it on.
+  task automatic load_word(input int strip, input int row, input int half, input bit double_error);
+    logic [CODE_BITS-1:0] word;
+    logic [WORD_BITS-1:0] passed;
+    logic                 single;
+    logic                 double;
+    int                   first;
+    int                   second;
+    word = model_encode(window_word(strip, row, half));
+    loads++;
+    if (double_error) begin
+      first  = int'($urandom_range(63));
+      second = (first + 1 + int'($urandom_range(62))) % 64;
+      word[first]  = !word[first];
+      word[second] = !word[second];
+    end else if (loads % 5 == 0) begin
+      first = int'($urandom_range(CODE_BITS - 1));
+      word[first] = !word[first];
+    end
+    model_decode(word, passed, single, double);
+    for (int p = 0; p < WORD_PIXELS; p++)
+      window[strip][row][16*half + p] = passed[8*p +: 8];
+    if (single || double)
+      expect_flags[cycle + 2] = {double, single};
+    lane_load = 1'b1;
+    lane_word = word;
+  endtask
+
+  // One cycle of the lane schedule of a strip, as seen at the lane input
+  task automatic strip_cycle(input int strip, input int t, input bit double_error);
+    int row;
+    int step;
+    if (t == 0)
+      lane_swap = 1'b1;
+    if (t < FILL) begin
+      lane_load_stage = 1'b0;
+      lane_load_row   = 2'(t / 2);
+      lane_load_half  = 1'(t % 2);
+      load_word(strip, 4*LANE + t/2, t % 2, 1'b0);
+    end else begin
+      row  = (t - FILL) / STEPS_PER_ROW;
+      step = (t - FILL) % STEPS_PER_ROW;
+      lane_compute = 1'b1;
+      expect_sum[cycle + 4] = model_sums(strip, row, step);
+      if (step < 2 && row < ROW_STEPS - 1) begin
+        lane_load_stage = 1'b1;
+        lane_load_half  = 1'(step);
+        load_word(strip, row + 4*LANE + 4, step, double_error && step == 1);
+      end
+      if (step < STEPS_PER_ROW - 1) begin
+        lane_shift = row % 2 == 0 ? SHIFT_LEFT : SHIFT_RIGHT;
+      end else if (row < ROW_STEPS - 1) begin
+        lane_shift       = SHIFT_STEP;
+        lane_step_offset = row % 2 == 0;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    // Windows and macroblock rows, strip 2 at the largest sums
+    for (int j = 0; j < STRIPS; j++) begin
+      for (int y = 0; y < WINDOW_ROWS; y++)
+        for (int p = 0; p < REF_PIXELS; p++)
+          window[j][y][p] = j == 2 ? 8'hFF : PIXEL_BITS'($urandom);
+      for (int r = 0; r < REF_ROWS; r++)
+        for (int p = 0; p < WORD_PIXELS; p++)
+          block[j][r][p] = j == 2 ? 8'h00 : PIXEL_BITS'($urandom);
+    end
+
+    // Reset
+    repeat (4)
+      next_cycle();
+    next_cycle();
+    rst_n = 1'b1;
+
+    // Bank writes, then reads back to back and with gaps
+    for (int a = 0; a < BANK_WORDS - 4; a++) begin
+      bank_access(1'b1, a);
+      next_cycle();
+    end
+    for (int a = 0; a < BANK_WORDS - 4; a++) begin
+      bank_access(1'b0, (a * 7) % (BANK_WORDS - 4));
+      repeat (a % 3 + 1)
+        next_cycle();
+    end
+    bank_access(1'b1, BANK_WORDS - 4);
+    next_cycle();
+    bank_access(1'b0, BANK_WORDS - 4);
+    next_cycle();
+    bank_access(1'b1, BANK_WORDS - 3);
+    next_cycle();
+    bank_access(1'b0, BANK_WORDS - 3);
+    repeat (5)
+      next_cycle();
+
+    // First macroblock rows into the next current copy
+    for (int r = 0; r < REF_ROWS; r++) begin
+      load_current(0, r);
+      next_cycle();
+    end
+
+    // Strips 0 to 2 back to back. The next block's row 0 is loaded together
+    // with the swap, and its other rows during the strip.
+    for (int j = 0; j < 3; j++) begin
+      for (int t = 0; t < STRIP_CYCLES; t++) begin
+        strip_cycle(j, t, j == 1 && t == FILL + 13 * STEPS_PER_ROW + 1);
+        if (t < REF_ROWS)
+          load_current(j + 1, t);
+        if (t % 4 == 1)
+          bank_access(1'b0, t % (BANK_WORDS - 4));
+        next_cycle();
+      end
+    end
+
+    // Strip 3 is cut by a reset with loads and sums in flight, and a bank
+    // write of all ones is driven while the reset is asserted
+    for (int t = 0; t < RESET_AT; t++) begin
+      strip_cycle(3, t, 1'b0);
+      next_cycle();
+    end
+    rst_n = 1'b0;
+    expect_sum.delete();
+    expect_flags.delete();
+    sum_valid  = 0;
+    held_valid = 0;
+    for (int t = 0; t < RESET_CYCLES; t++) begin
+      strip_cycle(3, RESET_AT + t, 1'b0);
+      bank_enable = 1'b1;
+      bank_write  = 1'b1;
+      bank_addr   = '0;
+      bank_wdata  = '1;
+      next_cycle();
+    end
+    expect_sum.delete();
+    expect_flags.delete();
+    rst_n = 1'b1;
+
+    // First cycle after reset: a bank read of the word written around the
+    // reset and the first current row of the next block
+    bank_access(1'b0, 0);
+    load_current(4, 0);
+    next_cycle();
+    for (int r = 1; r < REF_ROWS; r++) begin
+      load_current(4, r);
+      next_cycle();
+    end
+    for (int t = 0; t < STRIP_CYCLES; t++) begin
+      strip_cycle(4, t, 1'b0);
+      next_cycle();
+    end
+    repeat (6)
+      next_cycle();
+
+    if (errors == 0)
+      $display("PASS tb_slice: %0d checks, %0d loaded words", checks, loads);
+    else
+      $fatal(1, "FAIL tb_slice: %0d of %0d checks failed", errors, checks);
+    $finish;
+  end
+
+endmodule
