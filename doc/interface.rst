@@ -27,13 +27,13 @@ depends on an input in the same cycle.
    ``axi_clk``      in     1      AXI clock, 1777.778 ps, edges on every other ``clk`` edge
    ``axi_rst_n``    in     1      AXI reset, synchronous to ``axi_clk``, active low
    ``scan_en``      in     1      scan shift enable, low in functional mode
-   ``scan_in``      in     38     scan chain inputs, chains 0 to 31 in the slices
-   ``scan_out``     out    38     scan chain outputs
+   ``scan_in``      in     40     scan chain inputs, chains 0 to 31 in the slices
+   ``scan_out``     out    40     scan chain outputs
    ===============  =====  =====  ===================================================
 
 Chain ``4k + j`` is chain ``j`` of slice ``k``, where slices 0 to 7 are
 ``u_slice_a0`` to ``u_slice_a3`` and ``u_slice_b0`` to ``u_slice_b3``. Chains
-32 to 37 are the top's own.
+32 to 39 are the top's own.
 
 1.2 Reference refill
 --------------------
@@ -123,10 +123,13 @@ of the previous one has been taken, and likewise for reads. Reads and writes
 are independent. A write and a read of the same register in the same cycle
 return the old value to the read.
 
-While ``rst_n`` is asserted, ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are low, so no command reaches core logic in reset. A write
-that was accepted before ``rst_n`` was asserted and whose strobe to the core
-meets the reset returns SLVERR.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the
+first ``axi_clk`` edge at which ``rst_n`` is sampled low until the first edge
+at which it is sampled high, so no command reaches core logic in reset. The
+AXI domain samples ``rst_n`` in a register first, because a direct path from
+``rst_n`` to an AXI output would leave only half an AXI cycle. A write that was
+accepted before the sample fell, and whose strobe to the core meets the reset,
+returns SLVERR.
 
 1.6 Safety outputs
 ------------------
@@ -166,7 +169,8 @@ The register map is listed below. Offsets are byte addresses.
    0x1C    ``UNCORRECTABLE_COUNT`` RO      uncorrectable words seen by engine A, 16 bits
    0x20    ``MISMATCH_COUNT``      RO      macroblocks whose engines disagreed, 16 bits
    0x24    ``INJECT``              RW      fault injection (table below)
-   0x28    ``MACROBLOCK_COUNT``    RO      results delivered since reset, 16 bits, wrapping
+   0x28    ``MACROBLOCK_COUNT``    RO      results delivered since reset, 16 bits, wrapping,
+                                           not cleared by clear counters
    0x2C    ``POSITION``            RO      bits 7:0 macroblock in row, 15:8 row, 20:16 ``c0``
    ======  ======================  ======  ===============================================
 

@@ -58,7 +58,10 @@ is held in the bank and at the bank address given below.
    bank address  ``{c[4:1], r[5:4], r[1:0]}`` (8 bits)
    ============  ==============================================
 
-Each bank is one ``fakeram_256x128`` for the pixels and one
+Bank ``k`` lies in slice ``k``, so banks 0 to 3 are in ``u_slice_a0`` to
+``u_slice_a3`` and banks 4 to 7 in ``u_slice_b0`` to ``u_slice_b3``. The
+engines share every bank through the crossbar. Each bank is one
+``fakeram_256x128`` for the pixels and one
 ``fakeram7_256x32`` for the check bits. The check-bit macro holds the 16 check
 bits of the word in bits 15 to 0, and bits 31 to 16 are written as zero.
 
@@ -323,11 +326,13 @@ stay valid.
 ----------------
 
 Software writes the number of macroblocks per row and the first column of the
-next row into holding registers ahead of time. When the count of a row
-completes, the sequencer loads both values for the next row. A flush also
-loads both values, so software writes the retried row's values before it
-requests the flush, and the following row's values after the flush has
-completed.
+next row into holding registers ahead of time. The sequencer loads both values
+for the next row when the last search of the current row starts, so the next
+row's values must be written before that start and after the start of the
+row's first search. A flush also loads both values, so software writes the
+retried row's values before it requests the flush, and the following row's
+values after the flush has completed. ``POSITION`` shows the macroblock, row
+and first column of the next search to start.
 
 4.5 Row retry
 -------------
@@ -379,9 +384,11 @@ and ``axi_rst_n`` the AXI domain. Each can be asserted alone.
    ``rst_n``           searches, refill buffer, current buffer, commits,
                        result queue, error counters and status cleared.
                        ``refill_ready``, ``mb_ready`` and ``res_valid`` are
-                       low while it is asserted. The AXI address and write
-                       ready outputs are also low, so no command is accepted
-                       for logic in reset. The active row geometry takes the
+                       low while it is asserted. The AXI ready outputs are
+                       also low from the first ``axi_clk`` edge that samples
+                       it low, so no command is accepted for logic in reset,
+                       and a command accepted just before that edge is
+                       answered with SLVERR. The active row geometry takes the
                        holding registers' values.
    ``axi_rst_n``       AXI handshakes, holding registers and control return
                        to their reset values. Every AXI ready and valid output
@@ -400,7 +407,7 @@ The functional mode ``func`` runs both clocks at their periods with
 ``scan_en`` low. The scan shift mode ``shift`` runs both clocks at 10 ns with
 ``scan_en`` high. Every flip-flop is a scan flip-flop with a synchronous reset
 or none. Every clock gate is an ``ICGx1_ASAP7_75t_R`` with its SE pin on
-``scan_en``. Each slice has 4 chains and the top 6 chains of its own. No chain
+``scan_en``. Each slice has 4 chains and the top 8 chains of its own. No chain
 is longer than about 1,500 flip-flops.
 
 6. Top units

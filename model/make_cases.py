@@ -53,6 +53,15 @@ RETRY           = 16
 # Stall modes: ready or valid always, one cycle in two, four or eight, never
 ALWAYS, HALF, QUARTER, EIGHTH, NEVER = range(5)
 
+OKAY   = 0
+SLVERR = 2
+
+# CORE_RESET_ON flags, and the clk edge that first samples a reset change
+WRITE_BEFORE = 1
+RESULT_HELD  = 2
+EDGE_SHARED  = 1
+EDGE_BETWEEN = 2
+
 SAFETY_RETRY         = 1
 SAFETY_CORRECTED     = 2
 SAFETY_UNCORRECTABLE = 4
@@ -94,6 +103,8 @@ OPCODES = {
     "REFILL_COUNT":   0x20,
     "STREAMS":        0x21,
     "EXPECT":         0x22,
+    "RESET_WRITE":    0x23,
+    "RESET_READ":     0x24,
 }
 
 # ============================================================================
@@ -256,6 +267,25 @@ class Case:
             self.mask = mask
         self.command("AXI_POLL", address, value, note)
 
+    def reset_write(self, address, data, response, note=""):
+        self.command("RESET_WRITE", response << 8 | address, data, note)
+
+    def reset_read(self, address, value, note=""):
+        if self.mask != 0xFFFF_FFFF:
+            self.command("MASK", 0, 0xFFFF_FFFF)
+            self.mask = 0xFFFF_FFFF
+        self.command("RESET_READ", address, value, note)
+
+    def search_position(self, number):
+        """POSITION while search number is the next to start."""
+        found = self.model.searches[number]
+        return found["index"] | found["row"] << 8 | found["c0"] << 16
+
+    def next_position(self):
+        """POSITION after the last search that the model has run."""
+        model = self.model
+        return model.index | model.row << 8 | model.c0() << 16
+
     def refill_limit(self, limit):
         self.command("REFILL_LIMIT", min(limit, len(self.refill)))
 
@@ -314,9 +344,12 @@ def workload():
     case.picture.darken(6, 5)
     for slot in range(count + 4):
         case.dma(slot, slot)
-    kinds = ["copy", "flat", "noisy", "mixed", "random", "copy", "white", "copy", "flat", "noisy"]
+    # Exact copies at every candidate position of a cycle (h + 32 mod 4),
+    # so that a fault in either engine moves a zero cost
+    kinds = ["copy", "flat", "copy", "mixed", "random", "copy", "white", "copy", "noisy", "copy"]
+    vectors = [(-7, -14), None, (-3, -29), None, None, (5, -1), None, (8, 23), None, (-12, 13)]
     for k in range(count):
-        case.macroblock(kinds[k], k)
+        case.macroblock(kinds[k], k, vector=vectors[k])
     for k in range(count):
         case.search()
 
@@ -331,6 +364,7 @@ def workload():
     case.read(ERROR_STATUS, 0)
     case.read(CORRECTED_COUNT, 0)
     case.read(STATUS, IDLE)
+    case.read(POSITION, case.next_position())
     case.command("SAFETY", 0, 0)
     case.end()
     return case
@@ -349,6 +383,7 @@ def backpressure():
         case.search()
 
     case.start(80000)
+    case.command("AXI_MODE", 1)
     case.read(UNLISTED, 0, note="unlisted address")
     case.write(UNLISTED, 0xFFFF_FFFF)
     case.read(UNLISTED, 0)
@@ -360,7 +395,6 @@ def backpressure():
     case.command("WRITE_READ", 0, 0x78, "write and read of one register")
     case.read(ROW_GEOMETRY, 0x0578)
     case.write(ROW_GEOMETRY, 0x78)
-    case.command("AXI_MODE", 1)
     case.command("REFILL_MODE", HALF)
     case.command("MB_MODE", HALF)
     case.command("RESULT_MODE", HALF)
@@ -374,6 +408,7 @@ def backpressure():
     case.command("RESULT_MODE", NEVER)
     case.command("WAIT_CYCLES", 2500)
     case.command("RESULT_COUNT", 4)
+    case.read(POSITION, case.search_position(6), note="search 6 is the next to start")
     case.command("RESULT_MODE", ALWAYS)
     case.wait_results(7)
     case.command("RESULT_GAP", 6, 500, "search 6 waits for queue room")
@@ -384,6 +419,7 @@ def backpressure():
     case.read(MACROBLOCK_COUNT, count)
     case.read(CORRECTED_COUNT, 0)
     case.read(STATUS, IDLE)
+    case.read(POSITION, case.next_position())
     case.end()
     return case
 
@@ -452,7 +488,9 @@ def ecc_single():
     case.command("SAFETY", 0, SAFETY_CORRECTED)
     case.write(COMMAND, CLEAR_COUNTERS)
     case.poll(CORRECTED_COUNT, 0)
+    case.read(MACROBLOCK_COUNT, count, note="not cleared by clear counters")
     case.read(ERROR_STATUS, 0x2)
+    case.read(POSITION, case.next_position())
     case.end()
     return case
 
@@ -513,6 +551,7 @@ def ecc_double():
     case.command("STEADY", 1500, 0, "search 3 must not start")
     case.command("REFILL_COUNT", len(case.refill), 0, "next lap held in the buffer")
     case.read(STATUS, IDLE | RETRY)
+    case.read(POSITION, case.next_position(), note="search 3 held by the retry")
     case.read(ERROR_STATUS, 0x5)
     case.command("SAFETY", 0, SAFETY_RETRY | SAFETY_UNCORRECTABLE)
     case.read(UNCORRECTABLE_COUNT, 1)
@@ -540,6 +579,7 @@ def ecc_double():
     case.read(UNCORRECTABLE_COUNT, 0)
     case.read(MACROBLOCK_COUNT, 6)
     case.read(STATUS, IDLE)
+    case.read(POSITION, case.next_position())
     case.end()
     return case
 
@@ -575,12 +615,15 @@ def rows():
     case.write(COMMAND, RESUME)
     case.poll(STATUS, IDLE)
     case.read(POSITION, 0)
-    case.write(ROW_GEOMETRY, 2 | 9 << 8, "second row")
-    case.read(ROW_GEOMETRY, 2 | 9 << 8)
     case.command("REFILL_LIMIT", len(case.refill))
     case.command("MB_LIMIT", len(case.macroblocks) * 16)
+
+    # Each next row is written after the first search of the row has started
+    case.poll(POSITION, case.search_position(1), note="first search of the row started")
+    case.write(ROW_GEOMETRY, 2 | 9 << 8, "second row")
+    case.read(ROW_GEOMETRY, 2 | 9 << 8)
     case.wait_results(3)
-    case.command("WAIT_CYCLES", 200)
+    case.poll(POSITION, case.search_position(4), note="first search of the second row started")
     case.write(ROW_GEOMETRY, 2 | 17 << 8, "third row")
     case.wait_results(5)
     case.command("WAIT_CYCLES", 100)
@@ -589,6 +632,7 @@ def rows():
 
     # The marked result arrives while the last search of the row runs
     case.wait_results(6)
+    case.read(POSITION, case.next_position(), note="fourth row loaded as the last search of the third started")
     case.poll(ERROR_STATUS, 0x9)
     case.command("SAFETY", 0, SAFETY_RETRY | SAFETY_MISMATCH)
     case.poll(MISMATCH_COUNT, 1)
@@ -617,6 +661,7 @@ def rows():
     case.wait_results(9)
     case.read(MISMATCH_COUNT, 1, note="counted once")
     case.read(MACROBLOCK_COUNT, 9)
+    case.read(POSITION, case.next_position())
     case.end()
     return case
 
@@ -647,6 +692,10 @@ def ring():
         case.wait_results(k + 1)
         case.command("WAIT_CYCLES", 300)
         case.command("REFILL_COUNT", ring_beats + (k + 1) * 64 + 2, 0, "held behind the next commit")
+        if k + 1 < count:
+            case.read(POSITION, case.search_position(k + 1), note="waits for its macroblock")
+        else:
+            case.read(POSITION, case.next_position())
     case.read(MACROBLOCK_COUNT, count)
     case.end(refill_complete=False)
     return case
@@ -676,7 +725,8 @@ def reset_core():
     case.command("RESULT_MODE", NEVER)
     case.command("WAIT_CYCLES", 700, 0, "result 2 is held when the reset comes")
 
-    # Core reset alone, with a command write whose strobe meets it
+    # Core reset alone, just after an injection was armed, so its strobe meets
+    # the reset
     case.model.write_geometry(120, 2)
     case.model.reset_core()
     case.copies.clear()
@@ -689,17 +739,18 @@ def reset_core():
     result_start = len(case.results)
     for k in range(3):
         case.search()
+    case.reset_write(INJECT, ARM | 33, SLVERR, "armed just before the reset")
     case.command("PREPARE_WRITE", CONTROL, 1)
     case.command("PREPARE_READ", ID, ID_VALUE)
-    case.command("CORE_RESET_ON", 0, 0b11)
+    case.command("CORE_RESET_ON", 0, WRITE_BEFORE | RESULT_HELD)
     case.command("REFILL_POINTER", refill_start, refill_start + 6 * 64)
     case.command("MB_POINTER", mb_start, len(case.macroblocks) * 16)
     case.command("RESULT_POINTER", result_start)
     case.command("WAIT_CYCLES", 10)
     case.command("RESULT_MODE", ALWAYS)
-    case.command("CORE_RESET_OFF")
+    case.command("CORE_RESET_OFF", 0, EDGE_SHARED)
     case.command("AXI_DONE")
-    case.read(STATUS, IDLE)
+    case.read(STATUS, IDLE, note="no injection armed")
     case.read(POSITION, 2 << 16, note="geometry taken at the reset")
     case.read(CORRECTED_COUNT, 0)
     case.read(MACROBLOCK_COUNT, 0)
@@ -713,7 +764,8 @@ def reset_core():
     case.read(MACROBLOCK_COUNT, 2)
     case.command("WAIT_CYCLES", 150)
 
-    # Second core reset, in a running search, with every port ready
+    # Second core reset, in a running search, with a flush accepted in the
+    # cycle before the AXI domain samples the reset
     case.model.write_geometry(120, 5)
     case.model.reset_core()
     case.copies.clear()
@@ -726,18 +778,52 @@ def reset_core():
     second_result = len(case.results)
     for k in range(2):
         case.search()
+    case.reset_write(COMMAND, FLUSH, SLVERR, "flush accepted as the reset begins")
+    case.reset_read(CONTROL, 1, "read as the reset begins")
     case.command("PREPARE_WRITE", ROW_GEOMETRY, 0x78)
     case.command("PREPARE_READ", CONTROL, 1)
-    case.command("CORE_RESET_ON")
+    case.command("CORE_RESET_ON", 0, EDGE_SHARED << 2)
     case.command("REFILL_POINTER", second_refill, len(case.refill))
     case.command("MB_POINTER", second_mb, len(case.macroblocks) * 16)
     case.command("RESULT_POINTER", second_result)
     case.command("WAIT_CYCLES", 6)
-    case.command("CORE_RESET_OFF")
+    case.command("CORE_RESET_OFF", 0, EDGE_BETWEEN)
     case.command("AXI_DONE")
+    case.read(STATUS, 0, mask=FLUSH_PENDING | DISCARDING | INJECT_ARMED, note="the flush has no effect")
     case.read(POSITION, 5 << 16)
     case.wait_results(second_result + 2)
     case.read(MACROBLOCK_COUNT, 2)
+    case.read(POSITION, case.next_position())
+
+    # Third core reset, in refill traffic, with a geometry write accepted in
+    # the two cycles before the AXI domain samples the reset
+    case.model.write_geometry(120, 11)
+    case.model.reset_core()
+    case.copies.clear()
+    third_refill = len(case.refill)
+    for slot in range(11, 16):
+        case.dma(slot, slot)
+    third_mb = len(case.macroblocks) * 16
+    case.macroblock("copy", 11, vector=(6, -19))
+    third_result = len(case.results)
+    case.search()
+    case.refill_limit(third_refill + 2 * 64)
+    case.command("WAIT_CYCLES", 80, 0, "refill beats flowing when the reset comes")
+    case.reset_write(ROW_GEOMETRY, 120 | 11 << 8, OKAY, "geometry accepted as the reset begins")
+    case.command("PREPARE_WRITE", CONTROL, 1)
+    case.command("PREPARE_READ", ROW_GEOMETRY, 120 | 11 << 8)
+    case.command("CORE_RESET_ON", 0, EDGE_BETWEEN << 2)
+    case.command("REFILL_POINTER", third_refill, len(case.refill))
+    case.command("MB_POINTER", third_mb, len(case.macroblocks) * 16)
+    case.command("RESULT_POINTER", third_result)
+    case.command("WAIT_CYCLES", 8)
+    case.command("CORE_RESET_OFF", 0, EDGE_SHARED)
+    case.command("AXI_DONE")
+    case.read(POSITION, 11 << 16, note="geometry written as the reset began")
+    case.read(MACROBLOCK_COUNT, 0)
+    case.wait_results(third_result + 1)
+    case.read(MACROBLOCK_COUNT, 1)
+    case.read(POSITION, case.next_position())
     case.end()
     return case
 
@@ -783,6 +869,7 @@ def reset_axi():
     case.write(CONTROL, 1)
     case.wait_results(count)
     case.read(MACROBLOCK_COUNT, count)
+    case.read(POSITION, case.next_position())
     case.end()
     return case
 

@@ -114,9 +114,18 @@ module ime_axi_registers
   logic                                             b_accept;
 
   // The core reset gates the readies too, so no request is accepted for
-  // logic in reset
-  assign s_axi_awready = awready_reg & axi_rst_n & rst_n;
-  assign s_axi_wready  = wready_reg & axi_rst_n & rst_n;
+  // logic in reset. It is sampled on axi_clk first, because rst_n changes
+  // after any clk edge and a direct path would leave half an AXI cycle for
+  // the output. A request accepted before the sample falls is answered with
+  // SLVERR below.
+  logic                                             core_in_reset;
+
+  always_ff @(posedge axi_clk) begin
+    core_in_reset <= ~rst_n;
+  end
+
+  assign s_axi_awready = awready_reg & axi_rst_n & ~core_in_reset;
+  assign s_axi_wready  = wready_reg & axi_rst_n & ~core_in_reset;
   assign s_axi_bvalid  = bvalid_reg & axi_rst_n;
 
   assign aw_accept     = s_axi_awvalid & s_axi_awready;
@@ -264,7 +273,7 @@ module ime_axi_registers
   logic                                             r_accept;
   logic [31:0]                                      read_value;
 
-  assign s_axi_arready = arready_reg & axi_rst_n & rst_n;
+  assign s_axi_arready = arready_reg & axi_rst_n & ~core_in_reset;
   assign s_axi_rvalid  = rvalid_reg & axi_rst_n;
   assign s_axi_rresp   = RESP_OKAY;
 

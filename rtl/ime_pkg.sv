@@ -40,7 +40,7 @@ package ime_pkg;
 
   // Scan
   localparam int SLICE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS   = 6;
+  localparam int TOP_SCAN_CHAINS   = 8;
   localparam int SCAN_CHAINS       = 8 * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Lane shift codes

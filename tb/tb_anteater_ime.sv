@@ -55,11 +55,14 @@ module tb_anteater_ime;
   localparam logic [7:0] OP_REFILL_COUNT   = 8'h20;
   localparam logic [7:0] OP_STREAMS        = 8'h21;
   localparam logic [7:0] OP_EXPECT         = 8'h22;
+  localparam logic [7:0] OP_RESET_WRITE    = 8'h23;
+  localparam logic [7:0] OP_RESET_READ     = 8'h24;
 
-  localparam logic [7:0] REG_COMMAND       = 8'h08;
-  localparam logic [31:0] CLEAR_COUNTERS   = 32'h4;
   localparam logic [1:0] OKAY              = 2'b00;
-  localparam logic [1:0] SLVERR            = 2'b10;
+
+  // Edge that first samples a reset change
+  localparam logic [1:0] EDGE_SHARED       = 2'd1;
+  localparam logic [1:0] EDGE_BETWEEN      = 2'd2;
 
   // ==========================================================================
   // Ports
@@ -70,8 +73,8 @@ module tb_anteater_ime;
   logic          rst_n                    = 1'b0;
   logic          axi_rst_n                = 1'b0;
   logic          scan_en                  = 1'b0;
-  logic [37:0]   scan_in                  = '0;
-  wire  [37:0]   scan_out;
+  logic [39:0]   scan_in                  = '0;
+  wire  [39:0]   scan_out;
 
   logic          refill_valid             = 1'b0;
   wire           refill_ready;
@@ -156,14 +159,16 @@ module tb_anteater_ime;
 
   // Both clocks change in one step, so every axi_clk rising edge is a clk
   // rising edge, as the two come from one source.
-  real period_ns = 0.888889;
+  real period_ns   = 0.888889;
+  bit  shared_edge = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk     = 1'b1;
-      axi_clk = ~axi_clk;
+      shared_edge = ~axi_clk;
+      clk         = 1'b1;
+      axi_clk     = ~axi_clk;
       #(period_ns / 2.0);
       clk     = 1'b0;
     end
@@ -221,6 +226,7 @@ module tb_anteater_ime;
   bit           w_done          = 1'b0;
   logic [7:0]   write_addr      = '0;
   logic [31:0]  write_data      = '0;
+  logic [3:0]   write_strobe    = 4'hF;
   logic [1:0]   write_resp      = '0;
   int unsigned  write_cycle     = 0;
   bit           read_busy       = 1'b0;
@@ -233,6 +239,19 @@ module tb_anteater_ime;
   logic [1:0]   b_held          = '0;
   bit           r_pending       = 1'b0;
   logic [33:0]  r_held          = '0;
+
+  // AXI domain's view of the core reset
+  bit           core_reset_seen = 1'b1;
+  bit           readies_due     = 1'b0;
+
+  // Accesses presented with a core reset, and the response expected
+  bit           reset_write     = 1'b0;
+  logic [7:0]   reset_waddr     = '0;
+  logic [31:0]  reset_wdata     = '0;
+  logic [1:0]   reset_wresp     = '0;
+  bit           reset_read      = 1'b0;
+  logic [7:0]   reset_raddr     = '0;
+  logic [31:0]  reset_rvalue    = '0;
 
   // Prepared accesses for resets and same-cycle tests
   bit           prepared_write  = 1'b0;
@@ -340,6 +359,7 @@ module tb_anteater_ime;
     s_axi_wvalid  = write_busy && !w_done;
     s_axi_awaddr  = write_addr;
     s_axi_wdata   = write_data;
+    s_axi_wstrb   = write_strobe;
     s_axi_bready  = write_busy && aw_done && w_done && (axi_mode == 0 || pattern_axi[7]);
     s_axi_arvalid = read_busy && !ar_done;
     s_axi_araddr  = read_addr;
@@ -386,8 +406,6 @@ module tb_anteater_ime;
         report("mb_ready high in core reset");
       if (res_valid)
         report("res_valid high in core reset");
-      if (s_axi_awready || s_axi_wready || s_axi_arready)
-        report("AXI address or write ready high in core reset");
       hold_pending = 1'b0;
     end else begin
 
@@ -412,6 +430,21 @@ module tb_anteater_ime;
         check_result_beat();
       end
     end
+
+    // The AXI readies may stay high until the first axi_clk edge that samples
+    // rst_n low, and must be low from there until the first edge that samples
+    // it high. One axi_clk period later an idle slave takes what is presented.
+    if (core_reset_seen && (s_axi_awready || s_axi_wready || s_axi_arready))
+      report($sformatf("AXI ready high after the axi_clk edge that sampled rst_n low: awready %b, wready %b, arready %b",
+                       s_axi_awready, s_axi_wready, s_axi_arready));
+    if (shared_edge && readies_due && axi_rst_n &&
+        (s_axi_awvalid && !s_axi_awready || s_axi_wvalid && !s_axi_wready || s_axi_arvalid && !s_axi_arready))
+      report($sformatf("AXI ready low one axi_clk period after the edge that sampled rst_n high: awready %b, wready %b, arready %b",
+                       s_axi_awready, s_axi_wready, s_axi_arready));
+    if (shared_edge) begin
+      readies_due     = core_reset_seen && rst_n;
+      core_reset_seen = !rst_n;
+    end
   end
 
   // ==========================================================================
@@ -422,7 +455,8 @@ module tb_anteater_ime;
     axi_cycle++;
     if (!axi_rst_n) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
-        report("AXI ready or valid high in AXI reset");
+        report($sformatf("AXI ready or valid high in AXI reset: awready %b, wready %b, arready %b, bvalid %b, rvalid %b",
+                         s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
       b_pending = 1'b0;
       r_pending = 1'b0;
     end else begin
@@ -471,9 +505,11 @@ module tb_anteater_ime;
     #(period_ns / 4.0);
   endtask
 
+  // Byte strobes are ignored by the slave, so they vary when AXI stalls do
   task automatic start_write(input logic [7:0] address, input logic [31:0] data);
-    write_addr = address;
-    write_data = data;
+    write_addr   = address;
+    write_data   = data;
+    write_strobe = (axi_mode == 0) ? 4'hF : pattern_axi[15:12];
     aw_done    = 1'b0;
     w_done     = 1'b0;
     write_busy = 1'b1;
@@ -574,6 +610,16 @@ module tb_anteater_ime;
       start_read(prepared_raddr);
   endtask
 
+  // Wait for the phase of the next clk edge
+  task automatic align_edge(input logic [1:0] which);
+    if (which == EDGE_SHARED)
+      while (axi_clk)
+        tick();
+    else if (which == EDGE_BETWEEN)
+      while (!axi_clk)
+        tick();
+  endtask
+
   // Every input must be valid as a reset ends, so the first cycle after it
   // has an access on every port
   task automatic check_presented(input string domain);
@@ -625,7 +671,7 @@ module tb_anteater_ime;
           if (result_next != a || result_beat != 0)
             report($sformatf("run ended with %0d results and %0d beats, expected %0d results",
                              result_next, result_beat, a));
-          if (prepared_write || prepared_read || write_busy || read_busy)
+          if (prepared_write || prepared_read || reset_write || reset_read || write_busy || read_busy)
             report("AXI access left open");
           finish_run(1'b1);
         end
@@ -780,34 +826,88 @@ module tb_anteater_ime;
           prepared_read  = 1'b0;
         end
 
-        // Core reset alone, with valid high on every input. A result held in
-        // the queue needs res_ready low through the reset, or it would drain
-        // unseen behind the gated res_valid.
+        OP_RESET_WRITE: begin
+          reset_write = 1'b1;
+          reset_waddr = a[7:0];
+          reset_wresp = a[9:8];
+          reset_wdata = b;
+        end
+
+        OP_RESET_READ: begin
+          reset_read   = 1'b1;
+          reset_raddr  = a[7:0];
+          reset_rvalue = b;
+        end
+
+        // Core reset alone, with valid high on every input. The reset write is
+        // accepted just before rst_n falls (b[0]) or presented with it, and the
+        // reset read is presented with it, so both are taken in the cycles
+        // before the AXI domain samples the reset. A result held in the queue
+        // needs res_ready low through the reset (b[1]), or it would drain
+        // unseen behind the gated res_valid. b[3:2] chooses the edge that first
+        // samples rst_n low.
         OP_CORE_RESET_ON: begin
-          if (b[0]) begin
-            start_write(REG_COMMAND, CLEAR_COUNTERS);
+          if (reset_write && b[0]) begin
+            start_write(reset_waddr, reset_wdata);
             waited = 0;
             while (!(aw_done && w_done) && waited < AXI_TIMEOUT) begin
               tick();
               waited++;
             end
             if (!(aw_done && w_done))
-              report("command write before the core reset was not accepted");
-          end
+              report($sformatf("write of %h to %h before the core reset was not accepted", reset_wdata, reset_waddr));
+          end else
+            align_edge(b[3:2]);
           rst_n           = 1'b0;
           core_force      = 1'b1;
           result_held_low = b[1];
-          start_prepared_read();
-          if (b[0]) begin
-            wait_write(response);
-            if (response !== SLVERR)
-              report($sformatf("command write whose strobe met the core reset: response %b, expected SLVERR", response));
+          if (reset_write && !b[0])
+            start_write(reset_waddr, reset_wdata);
+          if (reset_read)
+            start_read(reset_raddr);
+
+          waited = 0;
+          while (!core_reset_seen && waited < 4) begin
+            tick();
+            waited++;
           end
-          start_prepared_write();
+          if (reset_write && !(aw_done && w_done))
+            report($sformatf("write of %h to %h not accepted before the axi_clk edge that sampled rst_n low",
+                             reset_wdata, reset_waddr));
+          if (reset_read && !ar_done)
+            report($sformatf("read of %h not accepted before the axi_clk edge that sampled rst_n low", reset_raddr));
+
+          // A free channel gets its prepared access at once, so that its
+          // ready is seen low from the sampling edge on
+          if (!reset_write)
+            start_prepared_write();
+          if (!reset_read)
+            start_prepared_read();
+
+          if (reset_write) begin
+            wait_write(response);
+            if (response !== reset_wresp)
+              report($sformatf("write of %h to %h accepted as the core reset began: response %b, expected %b",
+                               reset_wdata, reset_waddr, response, reset_wresp));
+          end
+          if (reset_read) begin
+            wait_read(data, response);
+            if (response !== OKAY)
+              report($sformatf("read of %h accepted as the core reset began: response %b", reset_raddr, response));
+            check_read(reset_raddr, data, reset_rvalue);
+          end
+          if (reset_write)
+            start_prepared_write();
+          if (reset_read)
+            start_prepared_read();
+          reset_write = 1'b0;
+          reset_read  = 1'b0;
           tick();
         end
 
+        // b[1:0] chooses the edge that first samples rst_n high
         OP_CORE_RESET_OFF: begin
+          align_edge(b[1:0]);
           check_presented("core");
           rst_n           = 1'b1;
           result_held_low = 1'b0;

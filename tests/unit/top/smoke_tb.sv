@@ -1,19 +1,18 @@
 // ============================================================================
-// smoke_tb.sv : top-level smoke run of three macroblocks
+// smoke_tb.sv : top-level smoke run through errors and a flush
 // ============================================================================
 
 module smoke_tb;
   import ime_pkg::*;
 
-  localparam int MACROBLOCKS = 3;
-  localparam int COLUMNS     = MACROBLOCKS + 4;
-  localparam int TIMEOUT     = 6000;
+  localparam int MACROBLOCKS = 7;
+  localparam int TIMEOUT     = 9000;
 
   // ==========================================================================
   // Clocks and ports
   // ==========================================================================
 
-  logic                        clk       = 1'b0;
+  logic                        clk       = 1'b1;
   logic                        axi_clk   = 1'b0;
   logic                        rst_n     = 1'b0;
   logic                        axi_rst_n = 1'b0;
@@ -102,11 +101,15 @@ module smoke_tb;
   logic [7:0]                  store_table [STORE_COLUMNS][STORE_ROWS][16];
   logic [7:0]                  mb_table    [MACROBLOCKS][16][16];
 
-  // Macroblock m copies window offset (v, h), and the last one takes its
-  // bottom right quadrant from a second offset so the shapes disagree
-  int mb_first [MACROBLOCKS] = '{0, 1, 2};
-  int mb_v     [MACROBLOCKS] = '{0, -5, 3};
-  int mb_h     [MACROBLOCKS] = '{0, 7, -9};
+  // Macroblock m copies window offset (v, h), and macroblock 2 takes its
+  // bottom right quadrant from a second offset so the shapes disagree.
+  // Macroblock 3 meets a corrected error, 4 an uncorrectable one, and 5 and 6
+  // form a row of two after the flush.
+  int          mb_first  [MACROBLOCKS] = '{0, 1, 2, 3, 4, 5, 6};
+  int          mb_v      [MACROBLOCKS] = '{0, -5, 3, 2, -16, 15, -1};
+  int          mb_h      [MACROBLOCKS] = '{0, 7, -9, 2, -32, 31, -20};
+  logic [31:0] mb_header [MACROBLOCKS] = '{32'h0, 32'h1, 32'h2, 32'h0008_0003, 32'h0003_0004, 32'h0, 32'h1};
+  bit          mb_costs  [MACROBLOCKS] = '{1, 1, 1, 1, 0, 1, 1};
 
   function automatic logic [7:0] window_pixel(int first, int y, int x);
     return store_table[(first + x / 16) % 32][y][x % 16];
@@ -174,39 +177,51 @@ module smoke_tb;
   // Drivers
   // ==========================================================================
 
+  // Drivers change inputs and sample registered outputs at falling edges, so
+  // a handshake seen there completes at the next rising edge
   task automatic axi_write(logic [7:0] address, logic [31:0] value);
-    @(posedge axi_clk);
-    awvalid <= 1'b1;
-    awaddr  <= address;
-    wvalid  <= 1'b1;
-    wdata   <= value;
-    do @(posedge axi_clk); while (!(awready && wready));
-    awvalid <= 1'b0;
-    wvalid  <= 1'b0;
-    do @(posedge axi_clk); while (!bvalid);
+    @(negedge axi_clk);
+    awvalid = 1'b1;
+    awaddr  = address;
+    wvalid  = 1'b1;
+    wdata   = value;
+    while (!(awready && wready))
+      @(negedge axi_clk);
+    @(negedge axi_clk);
+    awvalid = 1'b0;
+    wvalid  = 1'b0;
+    while (!bvalid)
+      @(negedge axi_clk);
+    @(negedge axi_clk);
   endtask
 
-  task automatic refill_columns();
-    for (int c = 0; c < COLUMNS; c++)
+  task automatic refill_columns(int first, int last);
+    @(negedge clk);
+    for (int c = first; c <= last; c++)
       for (int r = 0; r < STORE_ROWS; r++) begin
-        refill_valid <= 1'b1;
-        refill_addr  <= {1'(r == STORE_ROWS - 1), 5'(c), 6'(r)};
+        refill_valid = 1'b1;
+        refill_addr  = {1'(r == STORE_ROWS - 1), 5'(c), 6'(r)};
         for (int p = 0; p < 16; p++)
-          refill_data[8*p +: 8] <= store_table[c][r][p];
-        do @(posedge clk); while (!refill_ready);
+          refill_data[8*p +: 8] = store_table[c][r][p];
+        while (!refill_ready)
+          @(negedge clk);
+        @(negedge clk);
       end
-    refill_valid <= 1'b0;
+    refill_valid = 1'b0;
   endtask
 
-  task automatic send_macroblocks();
-    for (int m = 0; m < MACROBLOCKS; m++)
+  task automatic send_macroblocks(int first, int last);
+    @(negedge clk);
+    for (int m = first; m <= last; m++)
       for (int y = 0; y < 16; y++) begin
-        mb_valid <= 1'b1;
+        mb_valid = 1'b1;
         for (int x = 0; x < 16; x++)
-          mb_data[8*x +: 8] <= mb_table[m][y][x];
-        do @(posedge clk); while (!mb_ready);
+          mb_data[8*x +: 8] = mb_table[m][y][x];
+        while (!mb_ready)
+          @(negedge clk);
+        @(negedge clk);
       end
-    mb_valid <= 1'b0;
+    mb_valid = 1'b0;
   endtask
 
   // ==========================================================================
@@ -242,18 +257,18 @@ module smoke_tb;
     $display("result %0d at cycle %0d: header %08h, 16x16 cost %0d v %0d h %0d", m, cycle,
              beats[0][31:0], field[0][15:0], $signed(field[0][26:22]), $signed(field[0][21:16]));
     $fflush();
-    if (beats[0][31:0] != 32'(m)) begin
+    if (beats[0][31:0] != mb_header[m]) begin
       $display("ERROR: result %0d header %08h", m, beats[0][31:0]);
       errors++;
     end
     for (int s = 0; s < 9; s++)
-      if (field_key(field[s]) != expected[m][s] || field[s][31:27] != 5'd0) begin
+      if (mb_costs[m] && (field_key(field[s]) != expected[m][s] || field[s][31:27] != 5'd0)) begin
         $display("ERROR: result %0d shape %0d field %08h, expected key %07h", m, s, field[s], expected[m][s]);
         errors++;
       end
   endtask
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (rst_n && res_valid) begin
       beats[beat] = res_data;
       if (beat == 0)
@@ -268,7 +283,15 @@ module smoke_tb;
     end
   end
 
-  always @(posedge clk)
+  // Watchdog
+  initial begin
+    #(2 * TIMEOUT + 100);
+    $display("FAIL: watchdog at cycle %0d", cycle);
+    $fflush();
+    $finish;
+  end
+
+  always @(negedge clk)
     if (rst_n && dut.u_sequencer.start && start_cycle == 0)
       start_cycle = cycle;
 
@@ -276,38 +299,88 @@ module smoke_tb;
   // Sequence
   // ==========================================================================
 
+  task automatic wait_results(int count);
+    while (results < count && cycle < TIMEOUT)
+      @(negedge clk);
+    if (results < count) begin
+      $display("ERROR: %0d of %0d results by cycle %0d", results, count, cycle);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_signal(string name, logic [31:0] actual, logic [31:0] wanted);
+    if (actual != wanted) begin
+      $display("ERROR: %s is %0h, expected %0h", name, actual, wanted);
+      errors++;
+    end
+  endtask
+
   initial begin
     build_tables();
     for (int m = 0; m < MACROBLOCKS; m++)
       model(m);
-    $display("model done");
-    $fflush();
-    repeat (4) @(posedge axi_clk);
-    axi_rst_n <= 1'b1;
-    repeat (2) @(posedge axi_clk);
-    rst_n <= 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge axi_clk);
+    axi_rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
     axi_write(8'h04, 32'h1);
+
+    // Three back-to-back macroblocks
     fork
-      refill_columns();
-      send_macroblocks();
+      refill_columns(0, 6);
+      send_macroblocks(0, 2);
     join_none
-    while (results < MACROBLOCKS && cycle < TIMEOUT)
-      @(posedge clk);
-    if (results < MACROBLOCKS) begin
-      $display("ERROR: %0d of %0d results by cycle %0d", results, MACROBLOCKS, cycle);
-      errors++;
-    end else begin
-      $display("first search start at cycle %0d, first result beat %0d cycles later",
-               start_cycle, result_cycle[0] - start_cycle);
-      for (int m = 1; m < MACROBLOCKS; m++)
-        $display("cycles between results %0d and %0d: %0d", m - 1, m, result_cycle[m] - result_cycle[m-1]);
-    end
-    if (safety != 4'd0) begin
-      $display("ERROR: safety outputs %b", safety);
-      errors++;
-    end
-    $display("%s: %0d errors", (errors == 0) ? "PASS" : "FAIL", errors);
+    wait_results(3);
+    $display("first search start at cycle %0d, first result beat %0d cycles later",
+             start_cycle, result_cycle[0] - start_cycle);
+    for (int m = 1; m < 3; m++)
+      $display("cycles between results %0d and %0d: %0d", m - 1, m, result_cycle[m] - result_cycle[m-1]);
+    expect_signal("committed", dut.committed, 32'h0000_0078);
+    expect_signal("safety", 32'(safety), 32'h0);
+
+    // Corrected and uncorrectable memory errors
+    axi_write(8'h24, 32'h8000_0005);
+    fork
+      refill_columns(7, 8);
+      send_macroblocks(3, 3);
+    join
+    wait_results(4);
+    axi_write(8'h24, 32'h8000_0105);
+    send_macroblocks(4, 4);
+    wait_results(5);
+    expect_signal("safety", 32'(safety), 32'h7);
+    expect_signal("corrected count", 32'(dut.corrected_count), 32'h1);
+
+    // A retry holds the next search until the flush
+    fork
+      refill_columns(9, 10);
+      send_macroblocks(5, 5);
+    join
+    repeat (700) @(negedge clk);
+    expect_signal("results during retry", 32'(results), 32'h5);
+    expect_signal("retry and idle", {dut.status_retry, dut.status_idle}, 32'h3);
+
+    // Flush loads a row of two macroblocks from column 5, drops beats until resume
+    axi_write(8'h10, 32'h0000_0502);
+    axi_write(8'h08, 32'h1);
+    repeat (8) @(negedge clk);
+    expect_signal("committed after flush", dut.committed, 32'h0);
+    expect_signal("retry and discarding", {dut.status_retry, dut.discarding}, 32'h1);
+    send_macroblocks(0, 0);
+    refill_columns(0, 0);
+    axi_write(8'h08, 32'h2);
+    expect_signal("discarding", 32'(dut.discarding), 32'h0);
+    fork
+      refill_columns(5, 10);
+      send_macroblocks(5, 6);
+    join
+    wait_results(7);
+    repeat (8) @(negedge clk);
+    expect_signal("committed after row", dut.committed, 32'h0);
+    expect_signal("position", {dut.position_column, dut.position_row, dut.position_macroblock}, 32'h0005_0100);
+
+    $display("%s: %0d errors at cycle %0d", (errors == 0) ? "PASS" : "FAIL", errors, cycle);
     $fflush();
     $finish;
   end
