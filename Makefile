@@ -10,7 +10,6 @@ OPENROAD        ?= openroad
 SIGNOFF         ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow
 
-LEVELS          := ime_slice anteater_ime
 SLICE_CORNERS   := ss tt ff
 ABSTRACT_SOURCE := 4_place
 
@@ -23,6 +22,8 @@ blackboxes_anteater_ime := ime_slice
 slice_views := build/ime_slice/ime_slice.lef $(foreach corner,$(SLICE_CORNERS),build/ime_slice/ime_slice_$(corner).lib)
 block_views_ime_slice    :=
 block_views_anteater_ime := $(slice_views)
+pin_order_ime_slice      :=
+pin_order_anteater_ime   := constraints/anteater_ime_south.pins
 
 common_tcl = flow/platform.tcl flow/settings_$(1).tcl
 
@@ -62,7 +63,7 @@ build/%/1_synth.v: build/%/synth.stamp
 # Floorplan, power grid and placement
 # ----------------------------------------------------------------------------
 build/%/floorplan.stamp: build/%/1_synth.v flow/floorplan_%.tcl flow/pins_%.tcl flow/scan_replace.tcl \
-        $$(call common_tcl,$$*) $$(block_views_$$*) FORCE
+        $$(call common_tcl,$$*) $$(block_views_$$*) $$(pin_order_$$*) FORCE
 	$(stamp)
 
 build/%/2_floorplan.odb: build/%/floorplan.stamp
@@ -124,3 +125,28 @@ early-%: build/%/4_place.odb
 
 clean-%:
 	rm -rf build/$*
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Three independent jobs run side by side: the function checks of sign-off on
+# the RTL, the slice through placement with its gates, and the top's early
+# sign-off on its synthesized netlist.
+.PHONY: ci ci-function ci-slice ci-top gate-%
+ci:
+	$(MAKE) -j3 --output-sync=target ci-function ci-slice ci-top
+
+ci-function:
+	$(SIGNOFF) run signoff/anteater_ime.toml --only lock,design,bench,mutants --out build/ci/function
+
+ci-slice: build/ime_slice/4_place.odb
+	$(MAKE) gate-ime_slice check-ime_slice
+	$(SIGNOFF) run signoff/ime_slice.toml --early build/ime_slice/4_place.odb
+
+ci-top: build/anteater_ime/1_synth.v
+	$(SIGNOFF) run signoff/anteater_ime.toml --early build/anteater_ime/1_synth.v
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supplies on the placed database.
+gate-%: build/%/4_place.odb
+	LEVEL=$* $(OPENROAD) -no_splash -exit flow/check_placed.tcl

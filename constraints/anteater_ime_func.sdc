@@ -89,11 +89,11 @@ set_output_delay {*}$core -min 0   [get_ports safety_*]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Each reset gates its domain's ready and valid outputs at the port. Its late
-# arrival is set to a quarter of its clock's period or less, so that the gate
-# and the wire to the south edge fit in front of the 489 ps refill_ready budget
-# (888.9 - 178 - 489 - 27 = 195 ps) and the AXI outputs' 889 ps budget
-# (1777.8 - 444 - 889 - 27 = 418 ps).
+# Each reset gates its domain's ready and valid outputs at the port. rst_n
+# arrives by 0.2 of the clk period and axi_rst_n by 0.25 of the axi_clk period,
+# which leaves 888.9 - 178 - 489 - 27 = 195 ps for the gate in front of the
+# refill_ready budget and 1777.8 - 444 - 889 - 27 = 418 ps in front of the AXI
+# output budgets.
 set_input_delay {*}$core -max 178 [get_ports rst_n]
 set_input_delay {*}$core -min 0   [get_ports rst_n]
 set_input_delay {*}$axi  -max 444 [get_ports axi_rst_n]

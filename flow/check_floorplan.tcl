@@ -29,6 +29,34 @@ proc layer_number {name} {
     return [string range $name 1 end]
 }
 
+# True if a reset port drives one of the cell's inputs through repeaters.
+proc reset_gate {cell} {
+    foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[string match "*rst_n" [$bterm getName]]} {
+                    return 1
+                }
+            }
+            set source ""
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    set source [$driver getInst]
+                }
+            }
+            if {$source eq "" || ![regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+                break
+            }
+            set net [[$source findITerm A] getNet]
+        }
+    }
+    return 0
+}
+
 # A chain is followed from its scan input through SI pins and the buffers and
 # inverters that repair may put between flops. It returns the flops in order
 # and the port or pin where the chain ends.
@@ -161,7 +189,7 @@ if {[catch {
         foreach ram $macros {
             set box [$ram getBBox]
             set ok [expr {[$ram getOrient] eq "MY" && [$box xMin] == [$core xMin]
-                          && [$box dy] > [$box dx]}]
+                          && [$box getDY] > [$box getDX]}]
             set pins_east 1
             foreach iterm [$ram getITerms] {
                 if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -262,20 +290,29 @@ if {[catch {
         # --------------------------------------------------------------------
         # Keep-outs
         # --------------------------------------------------------------------
-        # Outside the band only taps and repeaters may stand.
-        set band_low  [expr {[$die yMin] + [[[lindex $macros 0] getMaster] getHeight]}]
-        set band_high [expr {[$die yMax] - [[[lindex $macros 0] getMaster] getHeight]}]
-        set outside 0
+        # Outside the band only taps, repeaters, tie cells and the reset gates
+        # of the ports may stand. A reset gate has an input that a reset port
+        # drives through repeaters alone.
+        set band_low  [expr {[$core yMin] + [[[lindex $macros 0] getMaster] getHeight]}]
+        set band_high [expr {[$core yMax] - [[[lindex $macros 0] getMaster] getHeight]}]
+        set outside {}
+        set gates   0
         foreach cell $cells {
             set box [$cell getBBox]
             if {[$box yMin] >= $band_low && [$box yMax] <= $band_high} {
                 continue
             }
-            if {![regexp {^(TAPCELL|BUF|INV|HB)} [[$cell getMaster] getName]]} {
-                incr outside
+            if {[regexp {^(TAPCELL|TIE|BUF|INV|HB)} [[$cell getMaster] getName]]} {
+                continue
+            }
+            if {[reset_gate $cell]} {
+                incr gates
+            } else {
+                lappend outside [$cell getName]
             }
         }
-        verdict "logic inside the band" [expr {$outside == 0}] "$outside logic cells outside it"
+        verdict "logic inside the band" [expr {[llength $outside] == 0}] \
+            "[llength $outside] logic cells outside it [lrange $outside 0 4], $gates reset gates at the pins"
 
         # --------------------------------------------------------------------
         # Pins
@@ -299,13 +336,14 @@ if {[catch {
             set box [[lindex [$bterm getBPins] 0] getBBox]
             set on_south [expr {[$box yMin] == [$die yMin]}]
             set on_west  [expr {[$box xMin] == [$die xMin]}]
-            if {[regexp {^(refill_|mb_|res_)} $name]} {
-                if {!$on_south} {
-                    lappend wrong $name
-                }
-                lappend south [list [$box xMin] $name]
-            } elseif {!$on_west} {
+            if {[regexp {^(refill_|mb_|res_)} $name] && !$on_south} {
                 lappend wrong $name
+            }
+            if {[regexp {^(s_axi_|safety_|scan_)} $name] && !$on_west} {
+                lappend wrong $name
+            }
+            if {$on_south} {
+                lappend south [list [$box xMin] $name]
             }
         }
         verdict "pin sides" [expr {[llength $wrong] == 0}] \
@@ -317,6 +355,19 @@ if {[catch {
         verdict "south pin order" [expr {$placed_order eq $order}] \
             "[llength $placed_order] pins against [llength $order] in $south_pin_file"
     }
+
+    # ------------------------------------------------------------------------
+    # Threshold voltage mix
+    # ------------------------------------------------------------------------
+    set slvt 0
+    foreach cell $cells {
+        if {[regexp {_ASAP7_75t_SL$} [[$cell getMaster] getName]]} {
+            incr slvt
+        }
+    }
+    set share [expr {double($slvt) / [llength $cells]}]
+    verdict "SLVT share" [expr {$share <= 0.32}] \
+        [format "%.1f%% of cells, limit 32%%" [expr {100 * $share}]]
 
     # ------------------------------------------------------------------------
     # Scan

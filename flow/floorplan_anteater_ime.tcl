@@ -17,7 +17,8 @@ source flow/scan_replace.tcl
 # Four slices and the spine make a row. Two rows and the band set the height,
 # and the 4:3 outline then leaves equal margins east and west. Width and height
 # are multiples of 2.16 and 1.62 um, so the ratio is exact and both stay on the
-# site and track grids.
+# site and track grids. The core stops short of the die edge, so that the outer
+# rails keep their vias.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set slices {}
@@ -33,18 +34,18 @@ set slice_master [[lindex $slices 0] getMaster]
 set slice_width  [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 
-set row_width [expr {4 * $slice_width + 2 * $slice_gap + $spine_width}]
-set unit      [expr {max(($row_width / 4.0), ((2 * $slice_height + $band_height) / 3.0))}]
+set row_width [expr {4 * $slice_width + 2 * $slice_gap + $spine_width + 2 * $core_margin}]
+set unit      [expr {max(($row_width / 4.0), ((2 * $slice_height + $band_height + 2 * $core_margin) / 3.0))}]
 set unit      [expr {ceil($unit / 0.54) * 0.54}]
 set width     [expr {4 * $unit}]
 set height    [expr {3 * $unit}]
-set band_height [expr {$height - 2 * $slice_height}]
-set side_margin [expr {($width - $row_width) / 2.0}]
+set band_height [expr {$height - 2 * $slice_height - 2 * $core_margin}]
+set side_margin [expr {($width - $row_width) / 2.0 + $core_margin}]
 
 initialize_floorplan \
     -site      asap7sc7p5t \
     -die_area  [list 0 0 $width $height] \
-    -core_area [list 0 0 $width $height]
+    -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
@@ -59,7 +60,8 @@ set column_x [list \
     [expr {$side_margin + $slice_width + $slice_gap}] \
     [expr {$side_margin + 2 * $slice_width + $slice_gap + $spine_width}] \
     [expr {$side_margin + 3 * $slice_width + 2 * $slice_gap + $spine_width}]]
-set north_y [expr {$slice_height + $band_height}]
+set south_y $core_margin
+set north_y [expr {$core_margin + $slice_height + $band_height}]
 
 foreach slice $slices {
     regexp {u_slice_([ab])([0-3])$} [$slice getName] -> engine index
@@ -72,7 +74,7 @@ foreach slice $slices {
         set column [expr {3 - $inner}]
         set orientation [expr {$north ? "R180" : "MY"}]
     }
-    set y [expr {$north ? $north_y : 0.0}]
+    set y [expr {$north ? $north_y : $south_y}]
     place_macro -macro_name [$slice getName] \
         -location [list [lindex $column_x $column] $y] -orientation $orientation
 }
@@ -84,10 +86,10 @@ foreach slice $slices {
 # and only repeaters may stand in it. The same holds for the east and west
 # margins beside the slice rows.
 set spine_x [expr {$side_margin + 2 * $slice_width + $slice_gap}]
-create_blockage -soft -region [list $spine_x 0 [expr {$spine_x + $spine_width}] $slice_height]
+set south_top [expr {$south_y + $slice_height}]
+create_blockage -soft -region [list $spine_x 0 [expr {$spine_x + $spine_width}] $south_top]
 create_blockage -soft -region [list $spine_x $north_y [expr {$spine_x + $spine_width}] $height]
-foreach y0 [list 0 $north_y] {
-    set y1 [expr {$y0 + $slice_height}]
+foreach {y0 y1} [list 0 $south_top $north_y $height] {
     create_blockage -soft -region [list 0 $y0 $side_margin $y1]
     create_blockage -soft -region [list [expr {$width - $side_margin}] $y0 $width $y1]
 }
@@ -95,8 +97,9 @@ foreach y0 [list 0 $north_y] {
 # ----------------------------------------------------------------------------
 # South pins
 # ----------------------------------------------------------------------------
-# The wide interfaces land in the spine in the committed order, west to east,
-# taking M3, M5 and M7 in turn. Each pin goes to the next free track of its
+# The wide interfaces, and the reset that gates their ready and valid outputs,
+# land in the spine in the committed order, west to east, taking M3, M5 and M7
+# in turn. Each pin goes to the next free track of its
 # layer east of the one before.
 set names {}
 set handle [open $south_pin_file]
@@ -122,8 +125,8 @@ foreach name $names {
     while {$track <= $last_x + 1e-6} {
         set track [expr {$track + $pitch}]
     }
-    place_pin -pin_name $name -layer [$layer getName] -location [list $track 0] \
-        -pin_size [list [expr {double([$layer getWidth]) / $dbu}] 0.4]
+    place_pin -pin_name $name -layer [$layer getName] -location [list $track 0.2] \
+        -pin_size [list [expr {double([$layer getWidth]) / $dbu}] 0.4] -force_to_die_boundary
     set last_x $track
     set x [expr {$x + $step}]
     incr count

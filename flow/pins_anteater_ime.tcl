@@ -2,8 +2,9 @@
 # pins_anteater_ime.tcl : top pins on the west edge at the band
 # ============================================================================
 
-# AXI4-Lite, safety, scan, clocks and resets enter on the west edge within the
-# band's height. The south pins are fixed in their committed order already.
+# AXI4-Lite, safety, scan, the clocks and the AXI reset enter on the west edge
+# within the band's height. The south pins are fixed in their committed order
+# already.
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
 set slice_height 0.0
@@ -13,9 +14,10 @@ foreach inst [$block getInsts] {
         break
     }
 }
+set core       [$block getCoreArea]
 set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
-set band_low   [expr {$slice_height + 1.0}]
-set band_high  [expr {$die_height - $slice_height - 1.0}]
+set band_low   [expr {double([$core yMin]) / $dbu + $slice_height + 1.0}]
+set band_high  [expr {double([$core yMax]) / $dbu - $slice_height - 1.0}]
 
 place_pins \
     -hor_layers $west_layers -ver_layers $south_layers \

@@ -97,12 +97,22 @@ set_routing_layers \
     -signal $min_routing_layer-$max_routing_layer \
     -clock  $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -allow_congestion -congestion_report_file $report_dir/placed_congestion.rpt \
-    -verbose
 close $summary
+global_route -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $report_dir/placed_congestion.rpt \
+    -verbose
 
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-save_image -width 1200 [file normalize $build_dir/$design.placed.png]
+# The placement view, without the grid. The area is given, because the offscreen
+# view has no size of its own to fit.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Detailed view" visible true
+set die [$block getDieArea]
+save_image -width 1000 \
+    -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+    [file normalize $build_dir/$design.placed.png]
 exit

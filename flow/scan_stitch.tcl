@@ -129,8 +129,10 @@ foreach clock $clocks {
 
     for {set part 0} {$part < $parts} {incr part} {
         set members [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+        # An overlong chain is stitched all the same, and the floorplan check
+        # reports it against the limit.
         if {[llength $members] > $max_chain_length} {
-            error "scan_stitch: chain $chain has [llength $members] flops"
+            puts "scan_stitch: chain $chain has [llength $members] flops, over $max_chain_length"
         }
 
         set scan_input [$block findBTerm "scan_in\[$chain\]"]

@@ -18,11 +18,11 @@ set slice_gap      2.0
 # a little under the 12 um limit.
 set spine_width    11.9
 set band_height    50.0
+set core_margin    0.54
 set max_channel    12.0
 set south_pin_file constraints/anteater_ime_south.pins
 set south_layers   {M3 M5 M7}
 set west_layers    {M4 M6}
-set west_prefixes  {s_axi_ safety_ scan_ clk rst_n axi_clk axi_rst_n}
 set tap_distance   25
 set macro_halo     1.0
 
@@ -39,17 +39,16 @@ set upper_pitch   20.0
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
-set place_density      0.55
+set place_density      0.45
 set min_routing_layer  M2
 set max_routing_layer  M7
 set min_clock_layer    M4
 set setup_margin       0.0
-set max_slvt_fraction  0.32
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-set scan_chains       6
+set scan_chains       8
 set scan_first_chain  32
 set max_chain_length  1500
 set scan_row_band     5.4

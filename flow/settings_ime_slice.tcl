@@ -20,7 +20,6 @@ set edge_margin        0.54
 # Pins use M5 alone. A mirrored copy lands on the top's tracks only if every
 # pin layer needs the same shift, which M3 and M5 together never allow.
 set pin_layers         {M5}
-set pin_edge           north
 set tap_distance       25
 
 # The slice is made taller than its SRAM column where that lets the top, two
@@ -44,7 +43,6 @@ set min_routing_layer  M2
 set max_routing_layer  M5
 set min_clock_layer    M4
 set setup_margin       0.0
-set max_slvt_fraction  0.32
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -16,6 +16,47 @@ sdc  = ["constraints/anteater_ime_func.sdc"]
 name = "shift"
 sdc  = ["constraints/anteater_ime_shift.sdc"]
 
+# Budgets of the ports that the specification's limits leave open: the resets
+# leave room for the ready and valid outputs that they gate, and scan takes
+# half a period. In shift every port takes half the 10 ns period.
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.178]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "axi_rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "clk"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "axi_clk"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
 [[macro]]
 name = "fakeram_256x128"
 

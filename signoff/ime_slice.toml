@@ -15,6 +15,24 @@ sdc  = ["constraints/ime_slice_func.sdc"]
 name = "shift"
 sdc  = ["constraints/ime_slice_shift.sdc"]
 
+# Port budgets of the slice: every port is registered inside, and the top side
+# gets 60% of the period in each mode.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5333]
+output_ns = [0.0, 0.5333]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
 [[macro]]
 name = "fakeram_256x128"
 
