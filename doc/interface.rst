@@ -31,6 +31,19 @@ depends on an input in the same cycle.
    ``scan_out``     out    40     scan chain outputs
    ===============  =====  =====  ===================================================
 
+Both resets must arrive within the windows below, measured from the rising edge
+of their clock at the block's registers, so that the ready and valid outputs
+that they gate meet their output budgets.
+
+.. table:: Reset arrival
+
+   ===============  ==========  ==========  ===============================
+   Port             Earliest    Latest      Clock
+   ===============  ==========  ==========  ===============================
+   ``rst_n``        0 ps        178 ps      ``clk``
+   ``axi_rst_n``    0 ps        444 ps      ``axi_clk``
+   ===============  ==========  ==========  ===============================
+
 Chain ``4k + j`` is chain ``j`` of slice ``k``, where slices 0 to 7 are
 ``u_slice_a0`` to ``u_slice_a3`` and ``u_slice_b0`` to ``u_slice_b3``. Chains
 32 to 39 are the top's own.
@@ -155,24 +168,24 @@ The register map is listed below. Offsets are byte addresses.
 
 .. table:: Register map
 
-   ======  ======================  ======  ===============================================
-   Offset  Name                    Access  Contents
-   ======  ======================  ======  ===============================================
-   0x00    ``ID``                  RO      0x1AE0_0001
-   0x04    ``CONTROL``             RW      bit 0 search enable, reset 0
-   0x08    ``COMMAND``             WO      bit 0 flush, bit 1 resume, bit 2 clear counters
-   0x0C    ``STATUS``              RO      state (table below)
-   0x10    ``ROW_GEOMETRY``        RW      bits 7:0 macroblocks per row, 12:8 first column
-   0x14    ``ERROR_STATUS``        RW1C    bit 0 row retry (RO), 1 corrected,
-                                           2 uncorrectable, 3 lockstep mismatch
-   0x18    ``CORRECTED_COUNT``     RO      words corrected by engine A, 16 bits, saturating
-   0x1C    ``UNCORRECTABLE_COUNT`` RO      uncorrectable words seen by engine A, 16 bits
-   0x20    ``MISMATCH_COUNT``      RO      macroblocks whose engines disagreed, 16 bits
-   0x24    ``INJECT``              RW      fault injection (table below)
-   0x28    ``MACROBLOCK_COUNT``    RO      results delivered since reset, 16 bits, wrapping,
-                                           not cleared by clear counters
-   0x2C    ``POSITION``            RO      bits 7:0 macroblock in row, 15:8 row, 20:16 ``c0``
-   ======  ======================  ======  ===============================================
+   ======  ========================  ======  ===============================================
+   Offset  Name                      Access  Contents
+   ======  ========================  ======  ===============================================
+   0x00    ``ID``                    RO      0x1AE0_0001
+   0x04    ``CONTROL``               RW      bit 0 search enable, reset 0
+   0x08    ``COMMAND``               WO      bit 0 flush, bit 1 resume, bit 2 clear counters
+   0x0C    ``STATUS``                RO      state (table below)
+   0x10    ``ROW_GEOMETRY``          RW      bits 7:0 macroblocks per row, 12:8 first column
+   0x14    ``ERROR_STATUS``          RW1C    bit 0 row retry (RO), 1 corrected,
+                                             2 uncorrectable, 3 lockstep mismatch
+   0x18    ``CORRECTED_COUNT``       RO      words corrected by engine A, 16 bits, saturating
+   0x1C    ``UNCORRECTABLE_COUNT``   RO      uncorrectable words seen by engine A, 16 bits
+   0x20    ``MISMATCH_COUNT``        RO      macroblocks whose engines disagreed, 16 bits
+   0x24    ``INJECT``                RW      fault injection (table below)
+   0x28    ``MACROBLOCK_COUNT``      RO      results delivered since reset, 16 bits, wrapping,
+                                             not cleared by clear counters
+   0x2C    ``POSITION``              RO      bits 7:0 macroblock in row, 15:8 row, 20:16 ``c0``
+   ======  ========================  ======  ===============================================
 
 ``ROW_GEOMETRY`` resets to 120 macroblocks per row and first column 0. A value
 of 0 macroblocks per row is taken as 256.
@@ -288,35 +301,35 @@ budgets holds for all eight placements. All ports are synchronous to ``clk``.
 
 .. table:: Slice ports
 
-   =======================  =====  =====  =================================================
-   Port                     Dir    Width  Description
-   =======================  =====  =====  =================================================
-   ``clk``                  in     1      core clock
-   ``rst_n``                in     1      core reset, active low
-   ``scan_en``              in     1      scan shift enable
-   ``scan_in``              in     4      scan chain inputs
-   ``scan_out``             out    4      scan chain outputs
-   ``bank_enable``          in     1      bank access this cycle
-   ``bank_write``           in     1      the access is a write
-   ``bank_addr``            in     8      bank address
-   ``bank_wdata``           in     144    ``{check[15:0], data[127:0]}``
-   ``bank_rdata``           out    144    read word, 2 cycles after the access
-   ``lane_word``            in     144    row port word, before correction
-   ``lane_load``            in     1      load the corrected word
-   ``lane_load_stage``      in     1      load into staging (1) or reference (0)
-   ``lane_load_row``        in     2      reference row
-   ``lane_load_half``       in     1      half (0: positions 0 to 15)
-   ``lane_shift``           in     2      0 none, 1 rotate left, 2 rotate right, 3 step
-   ``lane_step_offset``     in     1      step inserts staging at offset ``16 - N``
-   ``lane_compute``         in     1      form the candidates of this cycle's state
-   ``lane_swap``            in     1      current takes the next current copy
-   ``lane_cur_load``        in     1      load one row of the next current copy
-   ``lane_cur_row``         in     2      row of the next current copy
-   ``lane_cur_data``        in     128    16 pixels
-   ``lane_sum``             out    104    sums, 3 cycles after the computed state
-   ``lane_ecc_corrected``   out    1      the loaded word had a corrected error
-   ``lane_ecc_uncorrectable`` out  1      the loaded word had an uncorrectable error
-   =======================  =====  =====  =================================================
+   ==========================  =====  =====  =================================================
+   Port                        Dir    Width  Description
+   ==========================  =====  =====  =================================================
+   ``clk``                     in     1      core clock
+   ``rst_n``                   in     1      core reset, active low
+   ``scan_en``                 in     1      scan shift enable
+   ``scan_in``                 in     4      scan chain inputs
+   ``scan_out``                out    4      scan chain outputs
+   ``bank_enable``             in     1      bank access this cycle
+   ``bank_write``              in     1      the access is a write
+   ``bank_addr``               in     8      bank address
+   ``bank_wdata``              in     144    ``{check[15:0], data[127:0]}``
+   ``bank_rdata``              out    144    read word, 3 cycles after the access is driven
+   ``lane_word``               in     144    row port word, before correction
+   ``lane_load``               in     1      load the corrected word
+   ``lane_load_stage``         in     1      load into staging (1) or reference (0)
+   ``lane_load_row``           in     2      reference row
+   ``lane_load_half``          in     1      half (0: positions 0 to 15)
+   ``lane_shift``              in     2      0 none, 1 rotate left, 2 rotate right, 3 step
+   ``lane_step_offset``        in     1      step inserts staging at offset ``16 - N``
+   ``lane_compute``            in     1      form the candidates of this cycle's state
+   ``lane_swap``               in     1      current takes the next current copy
+   ``lane_cur_load``           in     1      load one row of the next current copy
+   ``lane_cur_row``            in     2      row of the next current copy
+   ``lane_cur_data``           in     128    16 pixels
+   ``lane_sum``                out    104    sums, 3 cycles after the computed state
+   ``lane_ecc_corrected``      out    1      the loaded word had a corrected error
+   ``lane_ecc_uncorrectable``  out    1      the loaded word had an uncorrectable error
+   ==========================  =====  =====  =================================================
 
 5.1 Slice timing
 ----------------

@@ -525,3 +525,93 @@ consumes the previous copy has reached both engines.
 The search errors of a result are collected by ``search_id``, because the
 loads of the next search begin while the sums of the previous one are still in
 the pipeline.
+
+7. Floorplan
+============
+
+7.1 Slice
+---------
+
+The slice is placed in four orientations, so its own frame is used here. All
+702 slice ports lie on the north edge, which faces the band, on M5. Both
+SRAMs stand upright along the west edge, stacked from the south edge, with
+their pin edges turned east towards the lane (orientation MY). The lane fills
+the rest of the core, and its port registers lie along the north edge. The
+slice routes on M1 to M5 and its grid ends in M5 straps, which are its power
+pins.
+
+The outline is sized from the first synthesis, as listed below.
+
+.. table:: Slice size
+
+   ===================================  ================  ==============================
+   Item                                 Value             Derivation
+   ===================================  ================  ==============================
+   standard cells after scan mapping    4,768 um2         first synthesis
+   growth to routing                    15%               cell area grows 8 to 24%
+   SRAMs                                1,756 um2         16.72 x 84 and 8.36 x 42 um
+   utilization                          54%               cells, taps and SRAMs over core
+   core                                 101.52 x 132.57   13,459 um2
+   die                                  101.952 x 133.65  core plus 0.54 um edges
+   SRAM column                          126 um            below the core height
+   ===================================  ================  ==============================
+
+The core height is chosen so that the top outline comes out 4:3, and its
+width is a multiple of 0.432 um, the common multiple of the site and the M5
+pitch, so that mirrored copies stay on the top's tracks.
+
+7.2 Top
+-------
+
+The top outline is 425.52 by 319.14 um, exactly 4:3. Engine A's slices fill
+the west half and engine B's the east half. The north row holds
+``u_slice_a0``, ``u_slice_a1``, ``u_slice_b1`` and ``u_slice_b0`` (MX, MX,
+R180, R180, pins south), and the south row ``u_slice_a2``, ``u_slice_a3``,
+``u_slice_b3`` and ``u_slice_b2`` (R0, R0, MY, MY, pins north). The band
+between the rows holds all of the top's logic.
+
+.. table:: Top floorplan sizes
+
+   ===================================  ============  ====================================
+   Item                                 Value         Note
+   ===================================  ============  ====================================
+   band height                          50.76 um      first estimate, congested (runs/)
+   spine and centre gap                 11.88 um      limit 12 um
+   gap between slices of one engine     2.02 um       limit 12 um
+   east and west margins                0.91 um
+   south-edge signals                   338           refill 142, mb 130, res 66
+   spine tracks on M3, M5 and M7        762           330 + 247 + 185 in 11.88 um
+   slice ports facing the band          8 x 702
+   ===================================  ============  ====================================
+
+The south-edge pins and ``rst_n`` lie in the spine in the order of the pin
+order file that the project keeps, west to east, on M3, M5 and M7 in turn.
+``rst_n`` comes first, beside the outputs that it gates. ``clk``, ``axi_clk``,
+``axi_rst_n``, the AXI4-Lite, safety and scan ports lie on the west edge at the
+band. The top routes on M1 to M7, with only M6 and M7 over the slices, and
+carries its grid on M8 and M9.
+
+7.3 Slice port budgets
+----------------------
+
+Every slice port is registered inside the slice, so one budget holds in all
+eight placements. Each input and output of the slice is given 60% of the clock
+period outside the slice, 533.3 ps, which leaves 888.9 - 533.3 - 27 = 328.6 ps
+from the slice pin to its register, or from its register to the pin. In the
+shift mode the same rule gives 6.0 ns. The budgets are to be derived again
+once from flat timing.
+
+7.4 Cycle budget
+----------------
+
+.. table:: Cycle budget of one macroblock
+
+   ==========================  ======
+   Item                        Cycles
+   ==========================  ======
+   compute, 2,048 / N          512
+   strip fills, 4 x 8          32
+   other                       0
+   total                       544
+   requirement                 570
+   ==========================  ======
