@@ -615,3 +615,22 @@ once from flat timing.
    total                       544
    requirement                 570
    ==========================  ======
+
+8. Power
+========
+
+The slice's grid runs on M1 and M2 rails and ends in M5 straps, which are its
+power pins. The top carries its grid on M8 and M9 and connects down to the
+slices' M5 straps and its own rails. The supply is fed at modelled bump points
+on M9.
+
+The static IR-drop limit of 2% per rail is shared out as 0.5% inside a slice
+and 1.5% in the top, because the drops of the two levels add. SRAM power is
+taken as 3.0 mW for each ``fakeram_256x128`` and 1.0 mW for each
+``fakeram7_256x32``. These are estimates.
+
+The top's analysis must load its grid with the slices' current as well as its
+own. Each slice's total power, SRAM estimates included, is taken from the
+routed slice under the sustained workload and applied to all eight slice
+instances. The top's analysis fails if that figure is missing, because the
+top's own 40,000 cells would otherwise pass the limit alone.

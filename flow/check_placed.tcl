@@ -116,4 +116,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
     exit 1
 }
-puts "check_placed: PASS $::env(LEVEL) [llength $boxes] macros, supplies and constraints clean"
+puts "check_placed: PASS $::env(LEVEL) [expr {[llength $boxes] / 2}] macros, supplies and constraints clean"

@@ -12,11 +12,11 @@ are estimates.
 
 .. table:: Runs
 
-   ==================  =======  ===========  ======  ======  ======  ========  =====  ===========  ==================
-   Run                 Commit   Stage        WNS ps  TNS ps  Hold    Overflow  DRC    Area um2     Record
-   ==================  =======  ===========  ======  ======  ======  ========  =====  ===========  ==================
-   synthesis 1         80065f4  synthesis    n/a     n/a     n/a     n/a       n/a    6,203 slice  synthesis_1.rst
-   ime_slice place 1   cd3a6a5  placement    +17.7   0       -12.7   0         n/a    13,459 core  ime_slice_place_1.rst
-   anteater_ime        cd3a6a5  placement    +1.9    0       +6.0    1,351     n/a    135,800 die  anteater_ime_place_1.rst
-   place 1
-   ==================  =======  ===========  ======  ======  ======  ========  =====  ===========  ==================
+   ====================  =======  =========  ======  ======  =======  ========  ===  ===========  ========================
+   Run                   Commit   Stage      WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um2     Record
+   ====================  =======  =========  ======  ======  =======  ========  ===  ===========  ========================
+   synthesis 1           80065f4  synthesis  n/a     n/a     n/a      n/a       n/a  6,203 slice  synthesis_1.rst
+   ime_slice place 1     cd3a6a5  placement  +17.7   0       -12.7    0         n/a  13,459 core  ime_slice_place_1.rst
+   anteater_ime place 1  cd3a6a5  placement  +1.9    0       +6.0     1,351     n/a  135,800 die  anteater_ime_place_1.rst
+   gate 1                cd3a6a5  placement  n/a     n/a     n/a      n/a       n/a  n/a          gate_1.rst
+   ====================  =======  =========  ======  ======  =======  ========  ===  ===========  ========================
