@@ -43,7 +43,11 @@ Closed in this state:
   under sign-off (`design`, `bench`), with `bench_mb_cycles` 544.
 - Both levels placed at full size with non-negative setup slack at SS, scan
   flip-flops, chains and clock gates in. Early sign-off passes at both levels.
-- CI: `make ci` (see Use).
+- CI: `make ci` passed on a clean clone in 9 min 33 s at commit `cd3a6a5`
+  (bench 8 of 8 runs, mutants 28 of 30 and 17 of 20, both gates and the
+  early sign-off at both levels).
+- Sign-off `size` passes at both levels (35,442 and 39,745 cells as sign-off
+  counts them).
 
 Open:
 - The top's band is congested at global route (1,351 overflow). The band
@@ -87,7 +91,7 @@ which is the project's sign-off. The ASAP7 platform is used where it lies
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off function checks, the slice through global placement, early sign-off at both levels, floorplan check |
+| `make ci` | the test command: sign-off `lock`, `design`, `bench` and `mutants` on the top; the slice through placement with the placed-database gate, the floorplan check and early sign-off; the top's early sign-off on its synthesized netlist |
 | `make placed` | both levels through placement, with reports under `build/LEVEL/reports` |
 | `make abstract` | the slice's LEF and Liberty views for the top |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
