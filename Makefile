@@ -150,3 +150,11 @@ ci-top: build/anteater_ime/1_synth.v
 # unconnected supplies on the placed database.
 gate-%: build/%/4_place.odb
 	LEVEL=$* $(OPENROAD) -no_splash -exit flow/check_placed.tcl
+
+# ----------------------------------------------------------------------------
+# Project's own reports
+# ----------------------------------------------------------------------------
+.PHONY: read-latency
+read-latency: build/anteater_ime/1_synth.v build/ime_slice/1_synth.v flow/read_latency.py
+	$(PYTHON) flow/read_latency.py --top build/anteater_ime/1_synth.v --slice build/ime_slice/1_synth.v \
+	    --report build/anteater_ime/reports/read_latency.txt

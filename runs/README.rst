@@ -19,4 +19,5 @@ are estimates.
    ime_slice place 1     cd3a6a5  placement  +17.7   0       -12.7    0         n/a  13,459 core  ime_slice_place_1.rst
    anteater_ime place 1  cd3a6a5  placement  +1.9    0       +6.0     1,351     n/a  135,800 die  anteater_ime_place_1.rst
    gate 1                cd3a6a5  placement  n/a     n/a     n/a      n/a       n/a  n/a          gate_1.rst
+   read latency 1        f3cdaf0  synthesis  n/a     n/a     n/a      n/a       n/a  n/a          read_latency_1.rst
    ====================  =======  =========  ======  ======  =======  ========  ===  ===========  ========================

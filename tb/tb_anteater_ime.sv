@@ -495,7 +495,7 @@ module tb_anteater_ime;
   end
 
   // ==========================================================================
-  // Script helpers
+  // Script command tasks
   // ==========================================================================
 
   // The script acts a quarter period after each rising edge, between the

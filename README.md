@@ -21,8 +21,8 @@ Figures come from the run named in the last column, at commit `cd3a6a5` unless i
 |---|---|---|---|
 | Core clock | 888.9 ps (1.125 GHz) | met at placement, both levels | runs/ime_slice_place_1.rst, runs/anteater_ime_place_1.rst |
 | Sustained cycles per macroblock | at most 570 | 544 | bench, `test=workload` |
-| Read latency, every bank | same, at most 8 | 5 by construction, not yet measured from the netlist | design specification, section 3.1 |
-| Engine B delay | exactly 2 cycles | 2 by construction | design specification, section 3.1 |
+| Read latency, every bank | same, at most 8 | 5 from every bank to engine A, from the synthesized netlists | runs/read_latency_1.rst |
+| Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | runs/read_latency_1.rst |
 | Slice cells | planned 24,000, bar 72,000 | 35,444 (first synthesis) | runs/synthesis_1.rst |
 | Top cells, own | planned 16,000, bar 48,000 | 39,751 (first synthesis) | runs/synthesis_1.rst |
 | Slice utilization | 54% (routed) | 50.4% placed, sized for 54% after routing growth | runs/ime_slice_place_1.rst |
@@ -55,7 +55,7 @@ Open:
 - Hold at the slice's SRAM inputs (-12.7 ps at FF, ideal clocks) waits for the
   clock tree and hold repair.
 - Clock trees, routing, GDS, hand-off views from the routed slice, flat
-  timing, the read-latency report, the scan shift simulation, the four-state
+  timing, the scan shift simulation, the four-state
   simulation and the full sign-off run at both levels are not built yet. No
   full `signoff run` has been made, so nothing is signed off.
 - Cell counts are above plan (slice 35,444 against 24,000, top 39,751 against
@@ -94,4 +94,5 @@ which is the project's sign-off. The ASAP7 platform is used where it lies
 | `make ci` | the test command: sign-off `lock`, `design`, `bench` and `mutants` on the top; the slice through placement with the placed-database gate, the floorplan check and early sign-off; the top's early sign-off on its synthesized netlist |
 | `make placed` | both levels through placement, with reports under `build/LEVEL/reports` |
 | `make abstract` | the slice's LEF and Liberty views for the top |
+| `make read-latency` | read latency per bank and engine from the synthesized netlists |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
