@@ -154,7 +154,11 @@ gate-%: build/%/4_place.odb
 # ----------------------------------------------------------------------------
 # Project's own reports
 # ----------------------------------------------------------------------------
-.PHONY: read-latency
+.PHONY: read-latency fourstate
 read-latency: build/anteater_ime/1_synth.v build/ime_slice/1_synth.v flow/read_latency.py
 	$(PYTHON) flow/read_latency.py --top build/anteater_ime/1_synth.v --slice build/ime_slice/1_synth.v \
 	    --report build/anteater_ime/reports/read_latency.txt
+
+# Four-state simulation in Icarus: no control output unknown after reset
+fourstate:
+	tests/fourstate/run.sh

@@ -20,4 +20,5 @@ are estimates.
    anteater_ime place 1  cd3a6a5  placement  +1.9    0       +6.0     1,351     n/a  135,800 die  anteater_ime_place_1.rst
    gate 1                cd3a6a5  placement  n/a     n/a     n/a      n/a       n/a  n/a          gate_1.rst
    read latency 1        f3cdaf0  synthesis  n/a     n/a     n/a      n/a       n/a  n/a          read_latency_1.rst
+   four-state 1          d281a46  RTL        n/a     n/a     n/a      n/a       n/a  n/a          fourstate_1.rst
    ====================  =======  =========  ======  ======  =======  ========  ===  ===========  ========================

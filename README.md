@@ -55,8 +55,9 @@ Open:
 - Hold at the slice's SRAM inputs (-12.7 ps at FF, ideal clocks) waits for the
   clock tree and hold repair.
 - Clock trees, routing, GDS, hand-off views from the routed slice, flat
-  timing, the scan shift simulation, the four-state
-  simulation and the full sign-off run at both levels are not built yet. No
+  timing, the scan shift simulation, the four-state simulation on the
+  netlists and the full sign-off run at both levels are not built yet. The
+  four-state simulation passes on the RTL (runs/fourstate_1.rst). No
   full `signoff run` has been made, so nothing is signed off.
 - Cell counts are above plan (slice 35,444 against 24,000, top 39,751 against
   16,000), inside sign-off's bar of 1.5 times the setting.
@@ -83,7 +84,7 @@ Open:
 ## Tools
 
 The build needs the installed tools of the machine: Yosys (with `read_slang`),
-OpenROAD, OpenSTA, Verilator 5, Python 3, GNU make, and the `signoff` command,
+OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, Python 3, GNU make, and the `signoff` command,
 which is the project's sign-off. The ASAP7 platform is used where it lies
 (`$FLOW_HOME/platforms/asap7`).
 
@@ -95,4 +96,5 @@ which is the project's sign-off. The ASAP7 platform is used where it lies
 | `make placed` | both levels through placement, with reports under `build/LEVEL/reports` |
 | `make abstract` | the slice's LEF and Liberty views for the top |
 | `make read-latency` | read latency per bank and engine from the synthesized netlists |
+| `make fourstate` | four-state Icarus simulation: no control output unknown after reset |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
