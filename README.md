@@ -65,6 +65,14 @@ Open:
   the fixed fill order hides). None changes an output that the specification
   defines.
 - The top's IR-drop analysis with the slices' power (review R17) is not built.
+- The kit's SRAM model ORs each write into the old word. The bench's cases
+  never rewrite a searched address with different data, so a rewrite with new
+  data is not tested in simulation.
+- The slice's `rst_n` is the one slice port that is not registered inside the
+  slice, so its budget rests on the top's reset tree.
+- The current buffer (about 6,900 cells) and the two merges (about 7,300
+  each) are the largest parts of the top and the first candidates if the top
+  must shrink.
 
 ## Layout of the repository
 
