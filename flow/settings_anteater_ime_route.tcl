@@ -24,10 +24,11 @@ set block_tree_repeat    120.0
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set grt_adjustment        0.25
+# At 0.25 the first route after the clock tree took 76 minutes and left 19
+# cells over. At 0.15 it took 3 minutes with none over, and the reroute after
+# repair 5 minutes (run anteater_ime grt 2).
+set grt_adjustment        0.15
 set grt_layer_adjustments {}
-# Over 45 minutes of congestion iterations did not end at the top, whose
-# placement left 3 cells over: the few left are the detailed router's.
 set grt_congestion_iterations 10
-set grt_overflow_allowed      20
+set grt_overflow_allowed      0
 set route_iterations      64
