@@ -28,6 +28,7 @@ typical-only timing view are estimates.
    anteater_ime cts 1    b047812  CTS        -42.1   -97.0   -1.1     n/a       n/a  n/a          anteater_ime_cts_1.rst
    anteater_ime cts 2    7055956  CTS        -18.7   -19.6   -2.4     n/a       n/a  n/a          anteater_ime_cts_1.rst
    anteater_ime grt 1    7a80692  GRT        n/a     n/a     n/a      19        n/a  n/a          anteater_ime_cts_1.rst
+   anteater_ime grt 2    7e46480  GRT        -25.9   -101.7  +4.7     0         n/a  n/a          anteater_ime_grt_2.rst
    ime_slice signoff 1   7a80692  GDS        -17.8   -146.8  -6.7     0         0    13,493 core  ime_slice_signoff_1.rst
    ime_slice eco 1       7a80692  ECO        -17.8   n/a     -5.8     n/a       n/a  n/a          ime_slice_eco_1.rst
    ime_slice signoff 2   f549a3b  GDS        -2.1    -2.1    -14.5    0         0    13,493 core  ime_slice_signoff_2.rst
