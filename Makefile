@@ -129,12 +129,17 @@ build/%/route.stamp: build/%/5_grt.odb flow/detail_route.tcl $$(call route_tcl,$
 build/%/5_route.odb: build/%/route.stamp
 	$(call run_openroad,$*,flow/detail_route.tcl,5_route,grt)
 
-build/%/eco.stamp: build/%/5_route.odb flow/eco.tcl constraints/%_func.sdc \
+# A repair that adds cells must route every wire again, which the top cannot
+# afford in one session, so the top only swaps threshold voltages.
+eco_tcl_ime_slice    := flow/eco.tcl
+eco_tcl_anteater_ime := flow/eco_swap.tcl
+
+build/%/eco.stamp: build/%/5_route.odb $$(eco_tcl_$$*) constraints/%_func.sdc \
         $$(call route_tcl,$$*) flow/settings_%_eco.tcl FORCE
 	$(stamp)
 
 build/%/5_eco.odb: build/%/eco.stamp
-	$(call run_openroad,$*,flow/eco.tcl,5_eco,grt)
+	$(call run_openroad,$*,$(eco_tcl_$*),5_eco,grt)
 
 build/%/final.stamp: build/%/5_eco.odb flow/final.tcl $$(call route_tcl,$$*) FORCE
 	$(stamp)

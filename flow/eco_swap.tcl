@@ -1,0 +1,77 @@
+# ============================================================================
+# eco_swap.tcl : setup repair by threshold-voltage swap on the routed database
+# ============================================================================
+
+source flow/settings_$::env(LEVEL).tcl
+source flow/settings_$::env(LEVEL)_route.tcl
+source flow/settings_$::env(LEVEL)_eco.tcl
+source flow/platform.tcl
+
+read_db $build_dir/5_route.odb
+prepare_design
+
+set_routing_layers \
+    -signal $min_routing_layer-$max_routing_layer \
+    -clock  $min_clock_layer-$max_routing_layer
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage swap
+# ----------------------------------------------------------------------------
+# The three flavours of a cell share one footprint, so a swap keeps every wire
+# and needs no new route. The router's incremental mode must be open while
+# cells change, or the swap crashes in its callback.
+set block   [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_last_gasp
+global_route -end_incremental
+
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        error "eco_swap: $name was added"
+    }
+    set old [dict get $masters $name]
+    set new [$inst getMaster]
+    if {$old eq $new} {
+        continue
+    }
+    regsub {_(L|R|SL)$} [$old getName] {} old_cell
+    regsub {_(L|R|SL)$} [$new getName] {} new_cell
+    if {$old_cell ne $new_cell || [$old getWidth] != [$new getWidth]} {
+        error "eco_swap: $name changed from [$old getName] to [$new getName]"
+    }
+    incr swapped
+}
+if {[llength [$block getInsts]] != [dict size $masters]} {
+    error "eco_swap: cells were removed"
+}
+puts "eco_swap: $swapped cells swapped"
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build_dir/5_eco.odb
