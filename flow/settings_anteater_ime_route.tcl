@@ -31,4 +31,7 @@ set grt_adjustment        0.15
 set grt_layer_adjustments {}
 set grt_congestion_iterations 10
 set grt_overflow_allowed      0
-set route_iterations      64
+# The first detailed route of the top fell from 36,636 violations to 7,768 in
+# four iterations of about 20 minutes each (run anteater_ime route 1). This
+# pass stops there, so that a dirty route reaches GDS and sign-off.
+set route_iterations      4
