@@ -32,6 +32,6 @@ set grt_layer_adjustments {}
 set grt_congestion_iterations 10
 set grt_overflow_allowed      0
 # The first detailed route of the top fell from 36,636 violations to 7,768 in
-# four iterations of about 20 minutes each (run anteater_ime route 1). This
+# three iterations of 22 to 30 minutes each (run anteater_ime route 1). This
 # pass stops there, so that a dirty route reaches GDS and sign-off.
-set route_iterations      4
+set route_iterations      3

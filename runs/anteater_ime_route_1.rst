@@ -7,15 +7,14 @@ anteater_ime detailed route 1
 
 The first detailed route of the top started from the global route of run
 anteater_ime grt 2 (no overflow) at 8 threads with up to 64 iterations. It
-was stopped during its fifth iteration, because its violations fell by only
-a fifth in each iteration of about 20 minutes::
+was stopped during its fourth iteration, because its violations had fallen
+by only a fifth in the third, and each iteration took 22 to 30 minutes::
 
     [INFO DRT-0199]   Number of violations = 36636.
-    [INFO DRT-0199]   Number of violations = 13149.
     [INFO DRT-0199]   Number of violations = 9789.
     [INFO DRT-0199]   Number of violations = 7768.
 
-The third iteration's violations lie mostly on M2 to M4::
+The second iteration's violations lie mostly on M2 to M4::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
     Metal Spacing       25    197      0   1064      0    248      0     25
@@ -23,13 +22,14 @@ The third iteration's violations lie mostly on M2 to M4::
     eolKeepOut           0   2940      0    427      0   1035      0     36
 
 The top's own cells are not crowded. Their area is 7,643 um2, and no 10 um
-bin of the band holds more than 61% cells, against 77% in the slice, which
-routed from 3,139 violations to none. What differs is the slices' pins. Each
+bin of the band holds more than 61% cells, against 77% in the slice, whose
+full reroute fell from 13,149 violations to 35 in six iterations (run
+ime_slice eco 2). What differs is the slices' pins. Each
 slice has 700 signal pins in one row on its north edge, on M5 at a pitch of
 0.096 um over 85 um, and the top meets 5,600 of them along the band's two
 edges. The global route sees that edge only as a sum over its cells.
 
-The route now stops after four iterations, so that this pass reaches GDS and
+The route now stops after three iterations, so that this pass reaches GDS and
 a full sign-off run with the violations it has. The fix for the next pass is
 in the slice's floorplan: its pins spread over the whole north edge at a
 wider pitch, which the RTL-freeze outline rebuilds anyway. The violation
