@@ -43,11 +43,15 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
 }
 
+# The move also trades a hold cell for a buffer of another family on the same
+# footprint (HB2xp67 to BUFx2 in the first top run). Hold cells are kept, and
+# any other change of family is undone, since its pins need not lie alike.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ HB*"]
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_last_gasp
-global_route -end_incremental
 
-set swapped 0
+set swapped  0
+set restored 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
@@ -58,17 +62,23 @@ foreach inst [$block getInsts] {
     if {$old eq $new} {
         continue
     }
+    if {[$old getWidth] != [$new getWidth]} {
+        error "eco_swap: $name changed from [$old getName] to [$new getName]"
+    }
     regsub {_(L|R|SL)$} [$old getName] {} old_cell
     regsub {_(L|R|SL)$} [$new getName] {} new_cell
-    if {$old_cell ne $new_cell || [$old getWidth] != [$new getWidth]} {
-        error "eco_swap: $name changed from [$old getName] to [$new getName]"
+    if {$old_cell ne $new_cell} {
+        $inst swapMaster $old
+        incr restored
+        continue
     }
     incr swapped
 }
 if {[llength [$block getInsts]] != [dict size $masters]} {
     error "eco_swap: cells were removed"
 }
-puts "eco_swap: $swapped cells swapped"
+global_route -end_incremental
+puts "eco_swap: $swapped cells swapped, $restored changes of family undone"
 
 report_worst_slack -max
 report_worst_slack -min
