@@ -301,9 +301,9 @@ if {[catch {
         # --------------------------------------------------------------------
         # Keep-outs
         # --------------------------------------------------------------------
-        # Outside the band only taps, repeaters, tie cells and the reset gates
-        # of the ports may stand. A reset gate has an input that a reset port
-        # drives through repeaters alone.
+        # Outside the band only taps, fill, repeaters, tie cells and the reset
+        # gates of the ports may stand. A reset gate has an input that a reset
+        # port drives through repeaters alone.
         set band_low  [expr {[$core yMin] + [[[lindex $macros 0] getMaster] getHeight]}]
         set band_high [expr {[$core yMax] - [[[lindex $macros 0] getMaster] getHeight]}]
         set outside {}
@@ -313,7 +313,7 @@ if {[catch {
             if {[$box yMin] >= $band_low && [$box yMax] <= $band_high} {
                 continue
             }
-            if {[regexp {^(TAPCELL|TIE|BUF|INV|HB)} [[$cell getMaster] getName]]} {
+            if {[regexp {^(TAPCELL|FILLER|DECAP|TIE|BUF|INV|HB)} [[$cell getMaster] getName]]} {
                 continue
             }
             if {[reset_gate $cell]} {
