@@ -29,8 +29,20 @@ slice has 700 signal pins in one row on its north edge, on M5 at a pitch of
 0.096 um over 85 um, and the top meets 5,600 of them along the band's two
 edges. The global route sees that edge only as a sum over its cells.
 
-The route now stops after three iterations, so that this pass reaches GDS and
-a full sign-off run with the violations it has. The fix for the next pass is
+The route was then run again to stop after the iteration numbered 3
+(``route_iterations`` 3, commit ``1758171``), so that this pass reaches GDS
+and a full sign-off run with the violations it has. That last iteration,
+which rips up wider regions, took 14 minutes and left 630::
+
+    [INFO DRT-0199]   Number of violations = 630.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Short                0     54      2      9      1      7      0      1
+    eolKeepOut           0    267      0     23      0      9      0      4
+    [INFO DRT-0267] cpu time = 10:50:04, elapsed time = 01:32:38
+
+The first run was therefore stopped too early: its rate over the first
+iterations did not show what the wider rip-up of the fourth would do. The
+next top route keeps the full iteration count. The fix for the next pass is
 in the slice's floorplan: its pins spread over the whole north edge at a
 wider pitch, which the RTL-freeze outline rebuilds anyway. The violation
 markers were not read, since the router writes them only every tenth
