@@ -10,10 +10,13 @@ comparator and registers: 16 SRAMs in all.
 
 ![ime_slice routed](runs/ime_slice_routed.png)
 
-The design is **not signed off**. The slice is routed to GDS, and its full
-sign-off run ends `SIGNOFF OPEN` (26 checks pass, slack and clock slew stand
-in signoff/pending). The top is placed and has its clock tree; its routing,
-GDS and sign-off run are open (see Status).
+The design is **not signed off**. Both levels are routed to GDS and have had
+a full `signoff run`. The slice ends `SIGNOFF OPEN` (26 checks pass; slack
+and clock slew stand in signoff/pending). The top's route is unfinished (630
+router violations after four iterations), and its run fails with every miss
+listed (see Status).
+
+![anteater_ime routed](runs/anteater_ime_routed.png)
 
 ## Targets and results
 
@@ -24,71 +27,87 @@ SRAMs rests on their typical-only timing view, so it is an estimate.
 |---|---|---|---|
 | Core clock, slice | 888.9 ps (1.125 GHz) | setup WNS -2.1 ps at SS (one output, `lane_sum[33]`), routed, repaired and extracted | runs/ime_slice_signoff_2.rst |
 | Hold, slice | no negative slack | -14.5 ps at FF (8 endpoints, a reference-row scan path), -5.6 ps at SS (4 `lane_cur_data` inputs) | runs/ime_slice_signoff_2.rst |
-| Core clock, top | 888.9 ps | setup WNS -18.7 ps at SS after the clock tree, placement parasitics | runs/anteater_ime_cts_1.rst, run `anteater_ime cts 2` |
+| Core clock, top | 888.9 ps | func setup passes at SS, TT and FF in sign-off on the unfinished route; flat timing with the slices -69.2 ps at SS | runs/anteater_ime_signoff_1.rst, runs/own_checks_2.rst |
+| Hold, top | no negative slack | -82.2 ps at SS on an open net, 21 to 39 endpoints per corner; flat -66.8 ps at SS | runs/anteater_ime_signoff_1.rst, runs/own_checks_2.rst |
 | Sustained cycles per macroblock | at most 570 | 544 | bench, `test=workload`, commit `035657a` |
 | Read latency, every bank | same, at most 8 | 5 from every bank to engine A, from the synthesized netlists | runs/read_latency_1.rst |
 | Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | runs/read_latency_1.rst |
 | Slice cells | planned 24,000, bar 72,000 | 35,733 at synthesis, 43,129 routed (taps included) | runs/ime_slice_signoff_2.rst |
 | Top cells, own | planned 16,000, bar 48,000 | 39,751 at the first synthesis | runs/synthesis_1.rst |
 | Slice utilization | 54% (routed) | 52.9%; the outline at RTL freeze gives 54% | runs/ime_slice_signoff_2.rst, runs/rtl_freeze.rst |
-| Outline | 4:3 | 436.32 x 327.24 um, 4:3 | runs/anteater_ime_place_2.rst |
+| Outline | 4:3 | 436.32 x 327.24 um, 4:3, and all 24 floorplan targets on the routed top | runs/anteater_ime_place_2.rst, runs/own_checks_2.rst |
 | Channels and spine | at most 12 um | widest 11.88 um in both rows | runs/own_checks_1.rst |
 | Engine separation, pins | A west, B east; south pin order | pass: slices a0 to a3 west, b0 to b3 east, 339 south pins in order | runs/own_checks_1.rst |
-| Top global-route overflow | 0 | 3 at placement with the 64.8 um band (1,351 with 50.76 um) | runs/anteater_ime_place_2.rst |
+| Top global-route overflow | 0 | 0 after the clock tree and repair, at a layer adjustment of 0.15 | runs/anteater_ime_grt_2.rst |
+| DRC, LVS, routing, top | clean | fail: 630 router violations, 356 open nets, 42 shorts, 767 M2 spacing misses in the GDS | runs/anteater_ime_signoff_1.rst |
 | SLVT share | at most 32% | 0.2% in the routed slice | runs/ime_slice_signoff_2.rst |
 | Static IR drop, slice | 0.5% | passes sign-off `ir` at 26.3 mW | runs/ime_slice_signoff_2.rst |
-| Static IR drop, top | 1.5% | not run | |
+| Static IR drop, top | 1.5% | 3.08% on VDD, 2.38% on VSS | runs/anteater_ime_signoff_1.rst |
 | DRC, LVS, routing, slice | clean | pass (sign-off `drc`, `lvs`, `routing`) | runs/ime_slice_signoff_2.rst |
 | Slews, slice | Liberty's limits | data 0 misses; 11 clock pins at 107.2 ps against 60 ps at TT | runs/ime_slice_signoff_2.rst |
 | Line and branch coverage | 90% | 100% lines, 98.6% branches | sign-off `coverage`, commit `035657a` |
 | Mutants | 26 of 30, 14 of 20 control | pass, 3 survivors | sign-off `mutants`, commit `035657a` |
-| Scan shift, every chain | passes | slice: 4 chains (976, 976, 976, 973) pass on the routed netlist; top: 40 chains pass on the netlist after the clock tree, with net names changed in a copy (the clock-tree stage's name clash is fixed for the next build) | runs/own_checks_1.rst |
+| Scan shift, every chain | passes | slice: 4 chains (976, 976, 976, 973) and flat top: 40 chains (1,421 to 1,425 flops) pass on the routed netlists | runs/own_checks_2.rst |
 
 ## Status
+
+Figures below come from the records in `runs/`, each of which names its
+commit.
 
 Closed in this state:
 - Specification, interface specification and review table (`doc/`).
 - Full RTL at N = 4, reference model and testbench. The eight bench runs pass
-  under sign-off, with `bench_mb_cycles` 544.
-- The slice from RTL to GDS with the project's stages (synthesis, floorplan,
-  power grid, placement with scan, clock tree, global and detailed routing,
-  fill, extraction, GDS merge) and its LEF and Liberty views, each corner
-  written in a session of its own. Its first full `signoff run` passed 24
-  checks, drc, lvs, routing, equiv, rtl, gatesim, crossings, power and ir
-  among them.
-- The top's band height derived from its first global route (64.8 um), and
-  its clock tree with the slices on a tree of their own balanced to the top
-  registers' mean, and clk and axi_clk balanced to each other.
-- RTL freeze at commit `035657a` (runs/rtl_freeze.rst), after the two RTL
-  changes that this pass called for (the slice's reset register and the
-  macroblock input register). CI runs coverage from here on.
-- CI: `make ci` (see Use) passed on a clean clone of commit `9d01172` in
-  7 min 58 s (bench 8 of 8 runs, coverage, mutants, the placed-database gate,
-  the floorplan check and early sign-off at both levels).
+  under sign-off, with `bench_mb_cycles` 544. Coverage is 100% of lines and
+  98.6% of branches, and mutants pass with 3 survivors.
+- RTL freeze at commit `035657a` (runs/rtl_freeze.rst).
+- The slice from RTL to GDS with the project's stages and its LEF and
+  Liberty views, each corner written in a session of its own. Its second
+  full `signoff run` passed 26 checks, drc, lvs, routing, equiv, rtl,
+  gatesim, crossings, power and ir among them (runs/ime_slice_signoff_2.rst).
+- The top from RTL to GDS: clock tree, global route with no overflow,
+  detailed route, a threshold-voltage repair, fill, extraction and the GDS
+  merge with the slices. Its first full `signoff run` took 29 minutes and
+  passes lock, size, design, bench, coverage, mutants, sdc, exceptions and
+  goals, with func setup met at every corner (runs/anteater_ime_signoff_1.rst).
+- The project's own scripts ran on both routed levels: scan shift through
+  all chains, the floorplan check (24 targets pass on the routed top), and
+  flat timing of the top with its eight slices, which runs and fails with
+  figures (runs/own_checks_2.rst).
+- CI: `make ci` passed on a clean clone of commit `1758171` in 9 min 16 s,
+  with 2 threads beside the routing runs.
 
 Open:
-- Slice sign-off 2, after the repair on the routed database, ends
-  `SIGNOFF OPEN` with its figures in runs/signoff.csv (26 checks pass) and
-  leaves these open (signoff/pending): setup -2.1 ps at one
-  output, hold -14.5 ps (8 endpoints on a scan path at FF) and -5.6 ps (4
-  inputs at SS), and 11 clock pins over the 60 ps slew limit at TT. The
-  first repair run crashed in the detailed router (runs/ime_slice_eco_1.rst);
-  the second routes every net again and took 58 minutes.
-- The top's global route after the clock tree failed in this pass: its
-  first route took 76 minutes (19 cells over), and the reroute after
-  `repair_design` stopped 54 minutes later with `GRT-0232 Routing congestion
-  too high`, with the clock tree's 3,960 hold buffers in the band
-  (runs/anteater_ime_cts_1.rst). The top has
-  no routed database, GDS, flat timing or sign-off run yet; its rows in
-  signoff/pending say so. Next: the same overflow allowance in the
-  incremental routes, a taller band, less skew in the top's tree, and the
-  routed slice's views.
-- The top's worst paths after the clock tree are clock-gate enables of the
-  crossbar (-24.3 ps before hold repair, -18.7 ps after) and the
-  `refill_code` port registers, clocked 87 ps ahead of the mean.
-- Slice utilization is 52.9% against 54%: cell area grew 10.7% from
-  synthesis, where the outline allowed 15%. The outlines that 54% gives are
-  set down at RTL freeze and are not built yet.
+- The top's detailed route was stopped after four iterations for this
+  pass, with 630 violations left (runs/anteater_ime_route_1.rst). Its fourth
+  iteration had cut them from 7,768, so the full iteration count is the next
+  step. Routing, drc, lvs and parasitics fail on its 356 open nets, 42
+  shorts and 767 M2 spacing misses.
+- The top's hold misses (-82.2 ps at SS on an open net), shift-mode setup
+  from `axi_rst_n` to the AXI outputs (-381.4 ps, a feed-through that
+  shift's half-period port budgets leave no time), shift-mode hold from
+  `scan_in` (-112.5 ps, never repaired because the flow makes scan ports
+  false paths), 5 clock pins at 62.7 ps and 120 data pins over the slew
+  limit at SS. Each stands in signoff/pending.
+- The top's IR drop is 3.08% against 1.5%; its grid is not yet sized for
+  the slices' load.
+- A top scan chain runs from a `clk` register into the SI pin of an
+  `axi_clk` register, which func does not bound (sign-off `constrained`).
+  The chain stitcher must keep the clocks apart.
+- The top was routed on the slice's global-route LEF, whose obstructions
+  differ from the final LEF (sign-off `macros`); and its tree was balanced to
+  the global-route views, so the routed slices are clocked 21 to 42 ps after
+  the top's registers in flat timing.
+- Slice sign-off 2 leaves setup -2.1 ps at one output, hold -14.5 ps (a
+  scan input at FF) and -5.6 ps (4 inputs at SS), and 11 clock pins at
+  107.2 ps against 60 ps. The repair stage now splits wide clock leaves and
+  runs a second round on the routed parasitics (runs/ime_slice_eco_2.rst);
+  its run had not finished in this pass, so these figures still stand.
+- Slice utilization is 52.9% against 54%. The outlines that 54% gives are
+  set down at RTL freeze and are not built yet. The slices' 700 north-edge
+  pins at a 0.096 um pitch are the likely cause of the top's slow route and
+  are to be spread in that build.
+- `make signoff` from a clean checkout has not been run end to end; both
+  levels were built stage by stage in one build folder.
 - Cell counts are above plan (slice 35,733 against 24,000, top 39,751 against
   16,000), inside sign-off's bar of 1.5 times the setting.
 - Three mutants survive (`read_pending` stuck at 1, a reference-row select
@@ -97,9 +116,6 @@ Open:
 - The kit's SRAM model ORs each write into the old word. The bench's cases
   never rewrite a searched address with different data, so a rewrite with new
   data is not tested in simulation.
-- The current buffer (about 6,900 cells) and the two merges (about 7,300
-  each) are the largest parts of the top and the first candidates if the top
-  must shrink.
 
 ## Layout of the repository
 
