@@ -45,7 +45,13 @@ second round::
     eco: 7 cells resized, 62 delay cells
 
 Each full route took about an hour at 8 threads. The first ended with no
-violation after 14 iterations. The second had 9 left after 8 iterations
-when this record was written, and its database, the slice's final views and
-a sign-off run of it are not part of this pass. The top of sign-off 1 uses
-the slice of sign-off 2.
+violation after 14 iterations. The second was at 9 violations after 8
+iterations when the kernel stopped it for lack of memory::
+
+    Out of memory: Killed process 5594 (openroad.bin) total-vm:16902536kB
+
+The top's second sign-off run had started beside it, and its gate-level
+simulation build and six timing sessions took the rest of the 47 GB. So
+this pass has no repaired slice from the new stage, and the slice's figures
+of sign-off 2 still stand. A route of the slice (about 17 GB) must not run
+beside a sign-off run of the top.

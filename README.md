@@ -100,8 +100,9 @@ Open:
 - Slice sign-off 2 leaves setup -2.1 ps at one output, hold -14.5 ps (a
   scan input at FF) and -5.6 ps (4 inputs at SS), and 11 clock pins at
   107.2 ps against 60 ps. The repair stage now splits wide clock leaves and
-  runs a second round on the routed parasitics (runs/ime_slice_eco_2.rst);
-  its run had not finished in this pass, so these figures still stand.
+  runs a second round on the routed parasitics (runs/ime_slice_eco_2.rst).
+  Its run was stopped by the kernel for lack of memory during the second
+  route, beside a top sign-off run, so these figures still stand.
 - Slice utilization is 52.9% against 54%. The outlines that 54% gives are
   set down at RTL freeze and are not built yet. The slices' 700 north-edge
   pins at a 0.096 um pitch are the likely cause of the top's slow route and
