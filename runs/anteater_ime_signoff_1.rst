@@ -78,3 +78,29 @@ detail.
 
 Slack rests on the SRAMs' typical-only view and on an unfinished route, so
 every figure here is an estimate.
+
+Second run
+----------
+
+With the allow and crossing entries and the pending rows updated, the second
+full run at commit ``46d3122`` took 26 minutes 11 seconds and wrote the top's
+figures to ``runs/signoff.csv`` (``--record``)::
+
+    SIGNOFF OPEN anteater_ime (not signed off): 18 passed; open: macros,
+    routing, ir, drc, lvs, parasitics, slack, clocks, electrical,
+    constrained, levels; not applicable: frozen, antenna, rebuilt, faults,
+    record
+
+.. table:: Top figures of the second run
+
+   ======================  ====================================
+   Figure                  Value
+   ======================  ====================================
+   power at TT             234.3 mW, each slice at 26.25 mW
+   worst setup slack       -381.4 ps (shift, ``axi_rst_n``)
+   worst hold slack        -112.5 ps (shift, ``scan_in[32]``)
+   cell area of the top    7,643.1 um2
+   core area               141,958 um2
+   wire length             953,880 um
+   timed endpoints         47,514, 80 excepted
+   ======================  ====================================

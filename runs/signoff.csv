@@ -1,4 +1,17 @@
 name,figure,value
+anteater_ime,bench_mb_cycles,544
+anteater_ime,cell_area_um2,7643.1
+anteater_ime,core_area_um2,141958
+anteater_ime,die_area_um2,142781
+anteater_ime,excepted_endpoints,80
+anteater_ime,exceptions,4
+anteater_ime,hold_slack_ns,-0.112539
+anteater_ime,period_ns,0.888889
+anteater_ime,power_mw,234.323
+anteater_ime,setup_slack_ns,-0.381401
+anteater_ime,synth_cells,40126
+anteater_ime,timed_endpoints,47514
+anteater_ime,wire_length_um,953880
 ime_slice,bench_mb_cycles,544
 ime_slice,cell_area_um2,5329.88
 ime_slice,core_area_um2,13492.9
