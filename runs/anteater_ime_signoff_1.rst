@@ -83,8 +83,9 @@ Second run
 ----------
 
 With the allow and crossing entries and the pending rows updated, the second
-full run at commit ``46d3122`` took 26 minutes 11 seconds and wrote the top's
-figures to ``runs/signoff.csv`` (``--record``)::
+full run, with the configuration of commit ``0fbdd73``, took 26 minutes
+11 seconds and wrote the top's figures to ``runs/signoff.csv``
+(``--record``)::
 
     SIGNOFF OPEN anteater_ime (not signed off): 18 passed; open: macros,
     routing, ir, drc, lvs, parasitics, slack, clocks, electrical,
