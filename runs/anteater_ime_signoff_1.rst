@@ -105,3 +105,11 @@ full run, with the configuration of commit ``0fbdd73``, took 26 minutes
    wire length             953,880 um
    timed endpoints         47,514, 80 excepted
    ======================  ====================================
+
+A third full run on the same build, at commit ``84f2929``, compared the
+figures with the record and took 29 minutes 18 seconds::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF OPEN anteater_ime (not signed off): 19 passed; open: macros,
+    routing, ir, drc, lvs, parasitics, slack, clocks, electrical,
+    constrained, levels; not applicable: frozen, antenna, rebuilt, faults

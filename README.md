@@ -13,7 +13,7 @@ comparator and registers: 16 SRAMs in all.
 The design is **not signed off**. Both levels are routed to GDS and have had
 a full `signoff run`, and both end `SIGNOFF OPEN`, with every miss in
 signoff/pending. The slice passes 26 checks (slack and clock slew open). The
-top passes 18, and its route is unfinished (630 router violations after four
+top passes 19, and its route is unfinished (630 router violations after four
 iterations), so routing, drc, lvs and its timing stay open (see Status).
 
 ![anteater_ime routed](runs/anteater_ime_routed.png)
@@ -66,10 +66,11 @@ Closed in this state:
   gatesim, crossings, power and ir among them (runs/ime_slice_signoff_2.rst).
 - The top from RTL to GDS: clock tree, global route with no overflow,
   detailed route, a threshold-voltage repair, fill, extraction and the GDS
-  merge with the slices. Its second full `signoff run` ends `SIGNOFF OPEN`
-  with 18 checks passed, structure, crossings, equiv, rtl, gatesim, power
-  (234.3 mW at TT) and corners among them, and func setup met at every
-  corner; its figures are in runs/signoff.csv (runs/anteater_ime_signoff_1.rst).
+  merge with the slices. Its third full `signoff run` ends `SIGNOFF OPEN`
+  with 19 checks passed, structure, crossings, equiv, rtl, gatesim, power
+  (234.3 mW at TT), corners and record among them, and func setup met at
+  every corner; its figures are in runs/signoff.csv
+  (runs/anteater_ime_signoff_1.rst).
 - The project's own scripts ran on both routed levels: scan shift through
   all chains, the floorplan check (24 targets pass on the routed top), and
   flat timing of the top with its eight slices, which runs and fails with
