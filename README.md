@@ -75,8 +75,7 @@ Closed in this state:
   all chains, the floorplan check (24 targets pass on the routed top), and
   flat timing of the top with its eight slices, which runs and fails with
   figures (runs/own_checks_2.rst).
-- CI: `make ci` passed on a clean clone of commit `1758171` in 9 min 16 s,
-  with 2 threads beside the routing runs.
+- CI: `make ci` passed on a clean clone of commit `8a1dac8` in 8 min 45 s.
 
 Open:
 - The top's detailed route was stopped after four iterations for this
