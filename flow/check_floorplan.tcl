@@ -354,17 +354,26 @@ if {[catch {
                 lappend wrong $name
             }
             if {$on_south} {
-                lappend south [list [$box xMin] $name]
+                # Pins on different layers differ in width, so the order is
+                # that of their centres (twice the centre, in database units).
+                lappend south [list [expr {[$box xMin] + [$box xMax]}] $name]
             }
         }
         verdict "pin sides" [expr {[llength $wrong] == 0}] \
             "[llength $wrong] on the wrong edge [lrange $wrong 0 4]"
         set placed_order {}
+        set shared {}
+        set previous {}
         foreach entry [lsort -index 0 -integer $south] {
+            if {$previous ne "" && [lindex $entry 0] == [lindex $previous 0]} {
+                lappend shared "[lindex $previous 1]/[lindex $entry 1]"
+            }
             lappend placed_order [lindex $entry 1]
+            set previous $entry
         }
-        verdict "south pin order" [expr {$placed_order eq $order}] \
-            "[llength $placed_order] pins against [llength $order] in $south_pin_file"
+        verdict "south pin order" [expr {$placed_order eq $order && [llength $shared] == 0}] \
+            "[llength $placed_order] pins against [llength $order] in $south_pin_file,\
+             [llength $shared] pairs sharing a centre [lrange $shared 0 2]"
     }
 
     # ------------------------------------------------------------------------
