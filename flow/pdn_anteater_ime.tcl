@@ -8,6 +8,8 @@ source flow/platform.tcl
 read_db $build_dir/2_floorplan.odb
 prepare_design
 
+set stack_via_args {-cut_pitch {0.08 0.08} -max_rows 8}
+
 # ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
@@ -32,7 +34,10 @@ add_pdn_stripe -grid core -layer M9 -width $upper_width -pitch $upper_pitch \
     -offset [expr {$upper_pitch / 4.0}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
-add_pdn_connect -grid core -layers [list $strap_layer M8]
+# The stack from M5 to M8 keeps V6 cuts 48 nm apart (the rule asks 45) and
+# at most eight rows, so that its M6 and M7 pads stay under the 640 nm
+# maximum width of those layers.
+add_pdn_connect -grid core -layers [list $strap_layer M8] {*}$stack_via_args
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -45,9 +50,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend block_masters [[$inst getMaster] getName]
     }
 }
+# The core grid's M5 straps stop 0.3 um from a slice, closer than the rows
+# (1 um), so that the band's first rail beside a slice is fed by every strap.
 define_pdn_grid -name slices -macro -cells [lsort -unique $block_masters] \
-    -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid slices -layers [list $strap_layer M8]
+    -voltage_domains CORE -halo [lrepeat 4 $pdn_halo]
+add_pdn_connect -grid slices -layers [list $strap_layer M8] {*}$stack_via_args
 
 pdngen
 check_power_grid -net VDD

@@ -33,6 +33,7 @@ set south_layers   {M3 M5 M7}
 set west_layers    {M4 M6}
 set tap_distance   25
 set macro_halo     1.0
+set pdn_halo       0.3
 
 # ----------------------------------------------------------------------------
 # Power grid
