@@ -25,22 +25,33 @@ set outline [format "RECT  %.3f %.3f %.3f %.3f ;" \
     [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
     [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 
+# The threshold implants (LVTN to SLVTP) are left out: they route nothing, and
+# which of them occur changes with every swap, so that the final abstract of
+# make signoff 3 had SLVTN and SLVTP where the top's views had none.
 set in      [open $lef.raw]
 set out     [open $lef w]
 set in_obs  0
+set skip    0
 set widened 0
 while {[gets $in line] >= 0} {
     if {[regexp {^\s*OBS\s*$} $line]} {
         set in_obs 1
     } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
         set in_obs 0
+        set skip 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> layer]} {
+        set skip [regexp {^(L|R|SL)VT[NP]$} $layer]
     } elseif {$in_obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
         set line "$indent$outline"
-        incr widened
-    } elseif {$in_obs && ![regexp {^\s*LAYER\s+\S+\s*;\s*$} $line]} {
+        if {!$skip} {
+            incr widened
+        }
+    } elseif {$in_obs} {
         error "abstract: unexpected obstruction line: $line"
     }
-    puts $out $line
+    if {!$skip} {
+        puts $out $line
+    }
 }
 close $in
 close $out
