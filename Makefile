@@ -22,9 +22,9 @@ pin_order_ime_slice      :=
 pin_order_anteater_ime   := constraints/anteater_ime_south.pins
 
 # The top is floorplanned and placed on views of the placed slice, and built
-# from its clock tree to its GDS on views of the slice after global route, so
-# that both levels can be routed side by side. Sign-off and flat timing read
-# the routed slice's views. All three abstracts have the same outline, pins
+# from its clock tree to its route on views of the slice after global route, so
+# that both levels can be routed side by side. Its repair after routing, its
+# final reports, sign-off and flat timing read the routed slice's views. All three abstracts have the same outline, pins
 # and obstructions (flow/abstract.tcl); only the timing views differ.
 slice_views = build/ime_slice/$(1)ime_slice.lef \
     $(foreach corner,$(SLICE_CORNERS),build/ime_slice/$(1)ime_slice_$(corner).lib)
@@ -136,21 +136,22 @@ build/%/5_route.odb: build/%/route.stamp
 	$(call run_openroad,$*,flow/detail_route.tcl,5_route,grt)
 
 # A repair that adds cells must route every wire again, so the top only swaps
-# threshold voltages. Its swaps are chosen in one run and made on the routed
-# database in a second, because the repair's incremental route deletes the
-# wires of the nets it touches.
-eco_tcl_ime_slice      := flow/eco.tcl
-eco_tcl_anteater_ime   := flow/eco_swap.tcl
-eco_apply_ime_slice    :=
-eco_apply_anteater_ime := flow/eco_apply.tcl
+# threshold voltages. The slice repairs and routes again (eco.tcl), and then
+# swaps too. Swaps are chosen in one run (eco_swap.tcl) and made on the routed
+# database in a second (eco_apply.tcl), because the repair's incremental
+# route deletes the wires of the nets it touches.
+eco_runs_ime_slice    := flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl
+eco_runs_anteater_ime := flow/eco_swap.tcl flow/eco_apply.tcl
 
-build/%/eco.stamp: build/%/5_route.odb $$(eco_tcl_$$*) $$(eco_apply_$$*) constraints/%_func.sdc \
+# The repair reads the routed slice's views: on the global-route views the
+# top's swaps left 22.9 ps of setup at sign-off where they saw 6.0 (run
+# anteater_ime eco 3).
+build/%/eco.stamp: build/%/5_route.odb $$(eco_runs_$$*) $$(final_views_$$*) constraints/%_func.sdc \
         $$(call route_tcl,$$*) flow/settings_%_eco.tcl FORCE
 	$(stamp)
 
 build/%/5_eco.odb: build/%/eco.stamp
-	$(call run_openroad,$*,$(eco_tcl_$*),5_eco,grt)
-	$(if $(eco_apply_$*),$(call run_openroad,$*,$(eco_apply_$*),5_eco_apply,grt))
+	$(foreach script,$(eco_runs_$*),$(call run_openroad,$*,$(script),5_$(basename $(notdir $(script))),final) && ) true
 
 build/%/final.stamp: build/%/5_eco.odb flow/final.tcl $$(call route_tcl,$$*) FORCE
 	$(stamp)
@@ -194,11 +195,11 @@ $(foreach level,ime_slice anteater_ime,$(eval $(call gds_rule,$(level))))
 # Final reports
 # ----------------------------------------------------------------------------
 build/%/final_report.stamp: build/%/6_final.odb build/%/6_final.spef flow/report_final.tcl \
-        constraints/%_func.sdc $$(call route_tcl,$$*) FORCE
+        $$(final_views_$$*) constraints/%_func.sdc $$(call route_tcl,$$*) FORCE
 	$(stamp)
 
 build/%/reports/final_summary.txt: build/%/final_report.stamp
-	$(call run_openroad_gui,$*,flow/report_final.tcl,report_final,grt)
+	$(call run_openroad_gui,$*,flow/report_final.tcl,report_final,final)
 
 # ----------------------------------------------------------------------------
 # Slice views for the top

@@ -247,4 +247,9 @@ if {$resized > 0 || $added > 0} {
     global_route -end_incremental
 }
 
-write_db $build_dir/5_eco.odb
+# The threshold-voltage swaps of eco_swap.tcl read this database with its
+# parasitics, extracted after it is written so that it keeps the router's
+# min-area patches.
+write_db $build_dir/5_eco_repaired.odb
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_eco_repaired.spef

@@ -3,9 +3,10 @@
 # ============================================================================
 
 source flow/settings_$::env(LEVEL).tcl
+source flow/settings_$::env(LEVEL)_eco.tcl
 source flow/platform.tcl
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/$eco_source.odb
 
 set block  [ord::get_db_block]
 set handle [open $build_dir/reports/eco_swaps.txt]

@@ -7,7 +7,9 @@ source flow/settings_$::env(LEVEL)_route.tcl
 source flow/settings_$::env(LEVEL)_eco.tcl
 source flow/platform.tcl
 
-read_db $build_dir/5_route.odb
+# The top swaps on its routed database, the slice on the database of its
+# last repair route (settings_LEVEL_eco.tcl).
+read_db $build_dir/$eco_source.odb
 prepare_design
 
 set_routing_layers \
@@ -17,15 +19,153 @@ set_routing_layers \
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-# From the route stage: extracted in this session, the database would lose
-# the router's min-area patches (100,072 in run anteater_ime route 3, 6 left
-# after its swap).
-read_spef $build_dir/5_route.spef
+# Extracted by the run that wrote the database: extracted in this session,
+# the database would lose the router's min-area patches (100,072 in run
+# anteater_ime route 3, 6 left after its swap).
+read_spef $build_dir/$eco_source.spef
 
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Every instance's master is noted first, so that the swaps can be written out
+# at the end.
+set block   [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+}
+
+# ----------------------------------------------------------------------------
+# Slew and hold by swap
+# ----------------------------------------------------------------------------
+# These swaps are chosen on the extracted parasitics alone, ahead of the setup
+# repair and its incremental route. After them, report_worst_slack in the same
+# session read -1013.7 ps on a slice where report_checks, and a new session
+# with the same swaps, read -3.2 ps: the figures printed below are a guide, and
+# the verdict is sign-off's.
+#
+# A cell's three flavours differ only in threshold, so the flavour's suffix
+# names its siblings.
+proc flavour_of {master} {
+    regexp {_(L|R|SL)$} [$master getName] -> flavour
+    return $flavour
+}
+proc sibling {master flavour} {
+    regsub {_(L|R|SL)$} [$master getName] "_$flavour" name
+    set other [[ord::get_db] findMaster $name]
+    if {$other eq "NULL" || [$other getWidth] != [$master getWidth]} {
+        return ""
+    }
+    return $other
+}
+
+# Pins that the routed slice left within a few ps of the 320 ps slew limit
+# read over it at sign-off (33 at FF in run ime_slice signoff 3). Their
+# drivers take the fastest flavour where hold allows.
+set slew_swapped {}
+set slew_left    {}
+foreach pin [get_pins -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $eco_slew_target} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] \
+                        -filter "direction == output"] {
+        set dinst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set dmaster [$dinst getMaster]
+        if {[dict exists $slew_swapped [$dinst getName]]} {
+            continue
+        }
+        if {[$dmaster isBlock] || [flavour_of $dmaster] eq "SL" ||
+            [string match HB* [$dmaster getName]]} {
+            lappend slew_left [$dinst getName]
+            continue
+        }
+        set fast [sibling $dmaster SL]
+        if {$fast eq ""} {
+            continue
+        }
+        $dinst swapMaster $fast
+        if {[get_property $driver slack_min] < $eco_hold_margin} {
+            $dinst swapMaster $dmaster
+            lappend slew_left [$dinst getName]
+            continue
+        }
+        dict set slew_swapped [$dinst getName] 1
+    }
+}
+set slew_swaps [dict size $slew_swapped]
+set slew_left [lsort -unique $slew_left]
+puts "eco_swap: $slew_swaps drivers of slow pins swapped to SLVT,\
+      [llength $slew_left] left [lrange $slew_left 0 9]"
+
+# Hold endpoints below the margin: cells on the path take a slower flavour
+# where their setup slack leaves room. A pass chooses its cells on one timing
+# and then swaps them all, up to three passes.
+set hold_swaps 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set paths [find_timing_paths -path_delay min -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max $eco_hold_margin]
+    # The paths' pins are all read before any other query, which would
+    # update the timing under the paths and leave them dangling.
+    set path_pins {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            lappend path_pins [get_full_name [get_property $point pin]]
+        }
+    }
+    set chosen {}
+    foreach name [lsort -unique $path_pins] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "output" ||
+            [catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+            continue
+        }
+        set inst   [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        if {[dict exists $chosen [$inst getName]] || [$master isBlock] ||
+            [regexp {ICG|DHL|DLL} [$master getName]]} {
+            continue
+        }
+        set flavour [flavour_of $master]
+        set slower  [expr {$flavour eq "SL" ? "L" : ($flavour eq "L" ? "R" : "")}]
+        if {$slower eq ""} {
+            continue
+        }
+        # Every pin of the cell needs the room: a slower register launches
+        # later and also needs its data earlier.
+        set room 1
+        foreach cell_pin [get_pins -of_objects $cell] {
+            set slack [get_property $cell_pin slack_max]
+            if {$slack ne "" && $slack ne "INF" && $slack < $eco_swap_setup_room} {
+                set room 0
+                break
+            }
+        }
+        if {!$room} {
+            continue
+        }
+        set other [sibling $master $slower]
+        if {$other ne ""} {
+            dict set chosen [$inst getName] [list $inst $other]
+        }
+    }
+    dict for {name entry} $chosen {
+        [lindex $entry 0] swapMaster [lindex $entry 1]
+    }
+    puts "eco_swap: hold pass $pass, [llength $paths] endpoints within the margin,\
+          [dict size $chosen] cells slowed"
+    incr hold_swaps [dict size $chosen]
+    if {[dict size $chosen] == 0} {
+        break
+    }
+}
 
 report_worst_slack -max
 report_worst_slack -min
@@ -37,10 +177,9 @@ report_tns
 # The three flavours of a cell share one footprint, so a swap keeps every wire
 # and needs no new route. The router's incremental mode must be open while
 # cells change, or the swap crashes in its callback.
-set block   [ord::get_db_block]
-set masters {}
+set before {}
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
+    dict set before [$inst getName] [$inst getMaster]
 }
 
 # The move also trades a hold cell for a buffer of another family on the same
@@ -54,10 +193,10 @@ set swapped  0
 set restored 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name]} {
+    if {![dict exists $before $name]} {
         error "eco_swap: $name was added"
     }
-    set old [dict get $masters $name]
+    set old [dict get $before $name]
     set new [$inst getMaster]
     if {$old eq $new} {
         continue
@@ -74,7 +213,7 @@ foreach inst [$block getInsts] {
     }
     incr swapped
 }
-if {[llength [$block getInsts]] != [dict size $masters]} {
+if {[llength [$block getInsts]] != [dict size $before]} {
     error "eco_swap: cells were removed"
 }
 

@@ -8,3 +8,13 @@ set eco_hold_margin   5.0
 set eco_clock_slew        55.0
 set eco_delay_cell        HB3xp67_ASAP7_75t_L
 set eco_delay_setup_room  100.0
+
+# Threshold-voltage swaps (eco_swap.tcl) are made on the routed database.
+# Drivers of pins over eco_slew_target (ps) take the fastest flavour, and cells
+# on hold paths a slower one where their setup slack is at least
+# eco_swap_setup_room (ps). Sign-off's slew limit is 320 ps, and it read
+# 324.3 ps at FF on a slice pin where the flow read 311.6 (_33094_/B, run
+# ime_slice signoff 3).
+set eco_source           5_route
+set eco_slew_target      300.0
+set eco_swap_setup_room  60.0
