@@ -294,10 +294,13 @@ module tb_slice;
     end
 
     // Reset
+    // The slice leaves reset one cycle after rst_n rises, so the first access
+    // is driven in the cycle after the release.
     repeat (4)
       next_cycle();
     next_cycle();
     rst_n = 1'b1;
+    next_cycle();
 
     // Bank writes, then reads back to back and with gaps
     for (int a = 0; a < BANK_WORDS - 4; a++) begin
@@ -339,30 +342,34 @@ module tb_slice;
     end
 
     // Strip 3 is cut by a reset with loads and sums in flight, and a bank
-    // write of all ones is driven while the reset is asserted
+    // write of all ones is driven while the slice is in reset. The slice
+    // enters reset one cycle after rst_n falls, so the inputs of that cycle
+    // still act and the flags of the load before it still appear.
     for (int t = 0; t < RESET_AT; t++) begin
       strip_cycle(3, t, 1'b0);
       next_cycle();
     end
     rst_n = 1'b0;
     expect_sum.delete();
-    expect_flags.delete();
     sum_valid  = 0;
     held_valid = 0;
-    for (int t = 0; t < RESET_CYCLES; t++) begin
+    for (int t = 0; t <= RESET_CYCLES; t++) begin
       strip_cycle(3, RESET_AT + t, 1'b0);
-      bank_enable = 1'b1;
-      bank_write  = 1'b1;
-      bank_addr   = '0;
-      bank_wdata  = '1;
+      expect_sum.delete(cycle + 4);
+      expect_flags.delete(cycle + 2);
+      if (t > 0) begin
+        bank_enable = 1'b1;
+        bank_write  = 1'b1;
+        bank_addr   = '0;
+        bank_wdata  = '1;
+      end
+      if (t == RESET_CYCLES)
+        rst_n = 1'b1;
       next_cycle();
     end
-    expect_sum.delete();
-    expect_flags.delete();
-    rst_n = 1'b1;
 
-    // First cycle after reset: a bank read of the word written around the
-    // reset and the first current row of the next block
+    // First cycle after the slice leaves reset: a bank read of the word
+    // written around the reset and the first current row of the next block
     bank_access(1'b0, 0);
     load_current(4, 0);
     next_cycle();
