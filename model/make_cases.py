@@ -442,7 +442,7 @@ def subset_word(rng, data):
 def ecc_single():
     case = Case("ecc_single", 37)
     count = 8
-    for slot in range(count + 4):
+    for slot in range(count + 5):
         case.dma(slot, slot)
     for k in range(count):
         case.macroblock(KINDS[k + 2], k)
@@ -450,6 +450,12 @@ def ecc_single():
     case.search(inject=ime.inject_bits(5, False))
     for k in range(1, count):
         case.search(corrected=k <= len(injections))
+
+    # A copy at (-16, -32) compares its row 0 with the first loaded word, so a
+    # data bit left uncorrected there moves four of its zero costs
+    case.macroblock("copy", count, vector=(-16, -32))
+    found = case.search(inject=ime.inject_bits(24, False))
+    assert all(best == (0, -16, -32) for best in found["best"]), found
 
     case.start(60000)
     case.command("REFILL_LIMIT", len(case.refill))
@@ -462,7 +468,7 @@ def ecc_single():
     case.read(INJECT, ARM | 5)
     case.command("WAIT_CYCLES", 400)
     case.read(STATUS, IDLE | INJECT_ARMED, note="still armed")
-    case.command("MB_LIMIT", len(case.macroblocks) * 16)
+    case.command("MB_LIMIT", count * 16)
     case.poll(STATUS, 0, mask=INJECT_ARMED)
     case.wait_results(1)
     case.read(CORRECTED_COUNT, 1, note="counted once")
@@ -492,6 +498,16 @@ def ecc_single():
     case.poll(CORRECTED_COUNT, 0)
     case.read(MACROBLOCK_COUNT, count, note="not cleared by clear counters")
     case.read(ERROR_STATUS, 0x2)
+
+    # Data bit 24 of code word 0 in the first word of a search
+    case.write(INJECT, ARM | 24)
+    case.poll(STATUS, IDLE | INJECT_ARMED)
+    case.command("MB_LIMIT", len(case.macroblocks) * 16)
+    case.poll(STATUS, 0, mask=INJECT_ARMED)
+    case.wait_results(count + 1)
+    case.read(CORRECTED_COUNT, 1)
+    case.read(UNCORRECTABLE_COUNT, 0)
+    case.read(MACROBLOCK_COUNT, count + 1)
     case.read(POSITION, case.next_position())
     case.end()
     return case
