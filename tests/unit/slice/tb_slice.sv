@@ -92,6 +92,7 @@ module tb_slice;
   logic [LANE_SUM_BITS-1:0] held_sum;
   logic [CODE_BITS-1:0]     held_rdata;
   bit                       sum_valid  = 0;
+  bit                       hold_sums  = 1;
   bit                       held_valid = 0;
   int                       cycle      = 0;
   int                       loads      = 0;
@@ -158,7 +159,7 @@ module tb_slice;
       held_sum  = expect_sum[cycle];
       sum_valid = 1;
     end
-    if (sum_valid) begin
+    if (sum_valid && (hold_sums || expect_sum.exists(cycle))) begin
       checks++;
       if (lane_sum !== held_sum)
         fail($sformatf("lane_sum %h, expected %h", lane_sum, held_sum));
@@ -279,6 +280,185 @@ module tb_slice;
   endtask
 
   // ==========================================================================
+  // Lane operations in free order
+  // ==========================================================================
+
+  // The top issues the operations of a strip in one fixed order. The lane
+  // operations allow others, which this part drives against a model of the
+  // lane registers. Sums are checked only in the cycle that carries them.
+  localparam int FREE_CYCLES = 320;
+
+  localparam int LOAD_NONE      = 0;
+  localparam int LOAD_REFERENCE = 1;
+  localparam int LOAD_STAGING   = 2;
+  localparam int NO_ROW         = -1;
+
+  logic [PIXEL_BITS-1:0] model_reference [REF_ROWS][REF_PIXELS];
+  logic [PIXEL_BITS-1:0] model_staging   [REF_PIXELS];
+  logic [PIXEL_BITS-1:0] model_current   [REF_ROWS][WORD_PIXELS];
+  logic [PIXEL_BITS-1:0] model_next      [REF_ROWS][WORD_PIXELS];
+  int                    free_sums       = 0;
+
+  function automatic logic [LANE_SUM_BITS-1:0] register_sums();
+    logic [LANE_SUM_BITS-1:0] sums;
+    int                       total;
+    int                       difference;
+    for (int k = 0; k < N; k++) begin
+      for (int side = 0; side < 2; side++) begin
+        total = 0;
+        for (int r = 0; r < REF_ROWS; r++) begin
+          for (int x = 8 * side; x < 8 * side + 8; x++) begin
+            difference = int'(model_reference[r][k + x]) - int'(model_current[r][x]);
+            total += difference < 0 ? -difference : difference;
+          end
+        end
+        sums[(2*k + side)*SUM_BITS +: SUM_BITS] = SUM_BITS'(total);
+      end
+    end
+    return sums;
+  endfunction
+
+  // Every seventh word carries a single-bit error, which the lane corrects
+  task automatic free_word(output logic [CODE_BITS-1:0] word, output logic [WORD_BITS-1:0] passed);
+    logic single;
+    logic double;
+    int   position;
+    word = model_encode(WORD_BITS'(random_code()));
+    loads++;
+    if (loads % 7 == 0) begin
+      position = int'($urandom_range(CODE_BITS - 1));
+      word[position] = !word[position];
+    end
+    model_decode(word, passed, single, double);
+    if (single || double)
+      expect_flags[cycle + 2] = {double, single};
+  endtask
+
+  // One cycle of operations. The compute sees the state that the cycle starts
+  // with, and a current-row load given with the swap lands after it.
+  task automatic free_cycle(input logic [1:0] shift,
+                            input bit         offset,
+                            input int         load,
+                            input int         row,
+                            input int         half,
+                            input bit         swap,
+                            input int         current_row,
+                            input bit         compute);
+    logic [PIXEL_BITS-1:0] old_reference [REF_ROWS][REF_PIXELS];
+    logic [CODE_BITS-1:0]  word;
+    logic [WORD_BITS-1:0]  passed;
+
+    if (compute) begin
+      lane_compute = 1'b1;
+      expect_sum[cycle + 4] = register_sums();
+      free_sums++;
+    end
+
+    // Shift
+    old_reference = model_reference;
+    lane_shift       = shift;
+    lane_step_offset = offset;
+    for (int r = 0; r < REF_ROWS; r++) begin
+      for (int p = 0; p < REF_PIXELS; p++) begin
+        case (shift)
+          SHIFT_LEFT:  model_reference[r][p] = old_reference[r][(p + N) % REF_PIXELS];
+          SHIFT_RIGHT: model_reference[r][p] = old_reference[r][(p + REF_PIXELS - N) % REF_PIXELS];
+          SHIFT_STEP: begin
+            if (r < REF_ROWS - 1)
+              model_reference[r][p] = old_reference[r + 1][p];
+            else
+              model_reference[r][p] = model_staging[offset ? (p + STEP_OFFSET) % REF_PIXELS : p];
+          end
+          default: ;
+        endcase
+      end
+    end
+
+    // Load
+    if (load != LOAD_NONE) begin
+      free_word(word, passed);
+      lane_load       = 1'b1;
+      lane_word       = word;
+      lane_load_stage = load == LOAD_STAGING;
+      lane_load_row   = 2'(row);
+      lane_load_half  = 1'(half);
+      for (int p = 0; p < WORD_PIXELS; p++) begin
+        if (load == LOAD_STAGING)
+          model_staging[16*half + p] = passed[8*p +: 8];
+        else
+          model_reference[row][16*half + p] = passed[8*p +: 8];
+      end
+    end
+
+    // Swap and current row
+    if (swap) begin
+      lane_swap     = 1'b1;
+      model_current = model_next;
+    end
+    if (current_row != NO_ROW) begin
+      lane_cur_load = 1'b1;
+      lane_cur_row  = 2'(current_row);
+      lane_cur_data = WORD_BITS'(random_code());
+      for (int p = 0; p < WORD_PIXELS; p++)
+        model_next[current_row][p] = lane_cur_data[8*p +: 8];
+    end
+
+    next_cycle();
+  endtask
+
+  task automatic free_order();
+    logic [1:0] shift;
+    int         load;
+    int         current_row;
+
+    // Fill in reverse order with the current rows from row 3 down, then fill
+    // again in order with a compute in every cycle
+    for (int n = 2 * REF_ROWS - 1; n >= 0; n--)
+      free_cycle(SHIFT_NONE, 1'b0, LOAD_REFERENCE, n / 2, n % 2, 1'b0, n < REF_ROWS ? n : NO_ROW, 1'b0);
+    free_cycle(SHIFT_NONE, 1'b0, LOAD_STAGING, 0, 0, 1'b0, NO_ROW, 1'b0);
+    free_cycle(SHIFT_NONE, 1'b0, LOAD_STAGING, 0, 1, 1'b1, NO_ROW, 1'b0);
+    for (int n = 0; n < 2 * REF_ROWS; n++)
+      free_cycle(SHIFT_NONE, 1'b0, LOAD_REFERENCE, n / 2, n % 2, 1'b0, REF_ROWS - 1 - n % REF_ROWS, 1'b1);
+
+    // Staging loads with no shift, each naming a reference row and half
+    for (int n = 0; n < 2 * REF_ROWS; n++)
+      free_cycle(SHIFT_NONE, 1'b0, LOAD_STAGING, n / 2, n % 2, 1'b0, NO_ROW, 1'b1);
+
+    // A reference load between a staging load and the step that uses it
+    for (int n = 0; n < 4; n++) begin
+      free_cycle(SHIFT_NONE, 1'b0, LOAD_STAGING, 0, 0, 1'b0, NO_ROW, 1'b1);
+      free_cycle(SHIFT_NONE, 1'b0, LOAD_STAGING, 0, 1, 1'b0, NO_ROW, 1'b1);
+      free_cycle(SHIFT_NONE, 1'b0, LOAD_REFERENCE, n, 0, 1'b0, NO_ROW, 1'b1);
+      free_cycle(SHIFT_NONE, 1'b0, LOAD_REFERENCE, 3 - n, 1, 1'b0, NO_ROW, 1'b1);
+      free_cycle(SHIFT_STEP, 1'(n % 2), LOAD_NONE, 0, 0, 1'b0, NO_ROW, 1'b1);
+    end
+
+    // Current rows out of order, then the swap
+    free_cycle(SHIFT_NONE, 1'b0, LOAD_NONE, 0, 0, 1'b0, 3, 1'b1);
+    free_cycle(SHIFT_LEFT, 1'b0, LOAD_NONE, 0, 0, 1'b0, 1, 1'b1);
+    free_cycle(SHIFT_RIGHT, 1'b0, LOAD_NONE, 0, 0, 1'b0, 0, 1'b1);
+    free_cycle(SHIFT_NONE, 1'b0, LOAD_NONE, 0, 0, 1'b0, 2, 1'b1);
+    free_cycle(SHIFT_NONE, 1'b0, LOAD_NONE, 0, 0, 1'b1, 2, 1'b1);
+    free_cycle(SHIFT_NONE, 1'b0, LOAD_NONE, 0, 0, 1'b0, NO_ROW, 1'b1);
+
+    // Random legal operations. A reference load goes only with no shift, and
+    // a staging load never with a step.
+    for (int n = 0; n < FREE_CYCLES; n++) begin
+      shift = $urandom_range(1) == 0 ? SHIFT_NONE : 2'($urandom_range(3, 1));
+      load  = int'($urandom_range(2));
+      if (load == LOAD_REFERENCE && shift != SHIFT_NONE)
+        load = LOAD_NONE;
+      if (load == LOAD_STAGING && shift == SHIFT_STEP)
+        load = LOAD_NONE;
+      current_row = $urandom_range(2) == 0 ? int'($urandom_range(REF_ROWS - 1)) : NO_ROW;
+      free_cycle(shift, 1'($urandom), load, int'($urandom_range(REF_ROWS - 1)), int'($urandom_range(1)),
+                 $urandom_range(9) == 0, current_row, $urandom_range(1) == 0);
+    end
+    repeat (6)
+      next_cycle();
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -384,8 +564,13 @@ module tb_slice;
     repeat (6)
       next_cycle();
 
+    // Lane operations outside the top's schedule
+    sum_valid = 0;
+    hold_sums = 0;
+    free_order();
+
     if (errors == 0)
-      $display("PASS tb_slice: %0d checks, %0d loaded words", checks, loads);
+      $display("PASS tb_slice: %0d checks, %0d loaded words, %0d sums in free order", checks, loads, free_sums);
     else
       $fatal(1, "FAIL tb_slice: %0d of %0d checks failed", errors, checks);
     $finish;
