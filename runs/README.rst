@@ -62,5 +62,17 @@ typical-only timing view are estimates.
    anteater_ime signoff 2  dc3291e  GDS        -10.2   -10.8   -45.0    n/a       fail    139,150 core  make_signoff_3.rst
    own checks 3            dc3291e  GDS        -156.5  n/a     -18.7    n/a       n/a     n/a           make_signoff_3.rst
    anteater_ime eco 3      d7b7886  ECO        -22.9   -43.7   -9.1     n/a       91,510  n/a           make_signoff_3.rst
+   anteater_ime pdn 1      8ce1a4c  PDN        n/a     n/a     n/a      n/a       n/a     n/a           anteater_ime_pdn_1.rst
+   mutants 2               30dbb76  RTL        n/a     n/a     n/a      n/a       n/a     n/a           mutants_2.rst
+   ime_slice route 5       d3c2a5f  route      n/a     n/a     n/a      n/a       0       n/a           make_signoff_4.rst
+   ime_slice eco 6         d3c2a5f  ECO        +5.2    0       +6.3     n/a       0       n/a           make_signoff_4.rst
+   anteater_ime place 5    d445d04  placement  +2.8    0       n/a      n/a       n/a     n/a           make_signoff_4.rst
+   anteater_ime cts 7      d445d04  CTS        -74.4   -982.1  +4.2     n/a       n/a     n/a           make_signoff_4.rst
+   anteater_ime grt 6      d445d04  GRT        -35.6   -241.6  +14.7    0         n/a     n/a           make_signoff_4.rst
+   anteater_ime route 4    d445d04  route      -97.8   -4371   -20.9    n/a       0       n/a           make_signoff_4.rst
+   anteater_ime eco 4      d3c2a5f  ECO        -43.3   -565.2  -13.2    n/a       0       n/a           make_signoff_4.rst
+   ime_slice signoff 4     30dbb76  GDS        +5.2    0       +7.6     n/a       0       13,131 core   make_signoff_4.rst
+   anteater_ime signoff 3  30dbb76  GDS        -43.3   n/a     -10.4    n/a       0       139,153 core  make_signoff_4.rst
+   own checks 4            30dbb76  GDS        -152.3  n/a     -20.1    n/a       n/a     n/a           make_signoff_4.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 

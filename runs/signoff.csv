@@ -1,27 +1,27 @@
 name,figure,value
 anteater_ime,bench_mb_cycles,544
-anteater_ime,cell_area_um2,7643.1
-anteater_ime,core_area_um2,141958
-anteater_ime,die_area_um2,142781
+anteater_ime,cell_area_um2,7935.21
+anteater_ime,core_area_um2,139153
+anteater_ime,die_area_um2,139968
 anteater_ime,excepted_endpoints,80
 anteater_ime,exceptions,4
-anteater_ime,hold_slack_ns,-0.112539
+anteater_ime,hold_slack_ns,-0.010367
 anteater_ime,period_ns,0.888889
-anteater_ime,power_mw,234.323
-anteater_ime,setup_slack_ns,-0.381401
-anteater_ime,synth_cells,40126
+anteater_ime,power_mw,25.1932
+anteater_ime,setup_slack_ns,-0.043266
+anteater_ime,synth_cells,40169
 anteater_ime,timed_endpoints,47514
 anteater_ime,wire_length_um,953880
 ime_slice,bench_mb_cycles,544
-ime_slice,cell_area_um2,5396.1
+ime_slice,cell_area_um2,5395.66
 ime_slice,core_area_um2,13130.6
 ime_slice,die_area_um2,13297.3
 ime_slice,excepted_endpoints,0
 ime_slice,exceptions,2
-ime_slice,hold_slack_ns,0.007222
+ime_slice,hold_slack_ns,0.007574
 ime_slice,period_ns,0.888889
-ime_slice,power_mw,26.295
-ime_slice,setup_slack_ns,-0.00316
+ime_slice,power_mw,26.3034
+ime_slice,setup_slack_ns,0.005219
 ime_slice,synth_cells,35733
 ime_slice,timed_endpoints,16484
-ime_slice,wire_length_um,298487
+ime_slice,wire_length_um,298627

@@ -10,14 +10,13 @@ comparator and registers: 16 SRAMs in all.
 
 ![ime_slice routed](runs/ime_slice_routed.png)
 
-The design is **not signed off**. Both levels were built from an empty
-folder to GDS by `make signoff` (run make signoff 3, build at commit
-`a679d9f`), and both sign-off runs end `SIGNOFF FAIL`. The slice's layout
-misses are two open clock nets, one setup path (-3.2 ps) and 33 slews at FF.
-The top's wiring lost 147 nets and its router's patches in its repair stage,
-so its routing, drc and lvs fail. Both causes are fixed in the flow
-(commits `3d54d71` to `d7b7886`), and one RTL fix follows from a new bench
-check (commit `2fc6fe7`); none of these is built yet (see Status).
+The design is **not signed off**. Both levels were built to GDS by the stages
+of `make signoff` (run make signoff 4, flow of commit `d3c2a5f`, sign-off on
+`30dbb76`). The slice's sign-off ends `SIGNOFF OPEN`: every check passes but
+its slews (22 pins at FF, worst 339.7 ps against 320). The top's routing,
+lvs, drc, parasitics, IR drop and macros now pass. It misses setup by
+43.3 ps and hold at FF by 10.4 ps, and its slews and the clock slews of one
+gated tree are open.
 
 ![anteater_ime routed](runs/anteater_ime_routed.png)
 
@@ -29,94 +28,80 @@ are power and IR drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 888.9 ps (1.125 GHz) | setup -3.2 ps at SS, 1 of 7,988 endpoints (lane adder tree) | ime_slice signoff 3, runs/make_signoff_3.rst |
-| Hold, slice | no negative slack | met: +7.2 ps at FF, +14.4 ps at SS | ime_slice signoff 3 |
-| Core clock, top | 888.9 ps | setup -10.2 ps at SS (2 endpoints from `u_slice_b2/bank_rdata`); flat timing with the slices -156.5 ps (`rst_n` into a slice) | anteater_ime signoff 2, own checks 3 |
-| Hold, top | no negative slack | -66.3 ps at SS, -45.0 ps at FF from the refill data inputs; flat -43.4 ps at SS | anteater_ime signoff 2, own checks 3 |
-| Sustained cycles per macroblock | at most 570 | 544 | bench `test=workload`, commit `2fc6fe7` |
-| Read latency, every bank | same, at most 8 | 5 from every bank to engine A | own checks 3 |
-| Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | own checks 3 |
-| Slice cells | planned 24,000, bar 72,000 | 35,733 at synthesis, 43,961 routed (taps included) | ime_slice signoff 3 |
-| Top cells, own | planned 16,000, bar 48,000 | 40,039 at synthesis, 57,324 routed (taps included) | anteater_ime signoff 2 |
-| Slice utilization | 54% (routed) | 54.8% | own checks 3 |
-| Outline | 4:3 | 1.3333, and 23 of 24 floorplan targets on the routed top | own checks 3 |
-| Channels and spine | at most 12 um | widest 11.88 um in both rows | own checks 3 |
-| Engine separation, pins | A west, B east; south pin order | sides pass; 2 of 339 south pins share an x and read in reverse | own checks 3 |
-| Top global-route overflow | 0 | 0 | anteater_ime grt 5 |
-| DRC, LVS, routing, slice | clean | drc passes; routing and lvs fail on 2 open clock nets | ime_slice signoff 3 |
-| DRC, LVS, routing, top | clean | fail: 147 open nets, 959 M2.S.6 corner spacings, 27,921 M2 min-area shapes | anteater_ime signoff 2 |
-| SLVT share | at most 32% | 0.4% in both routed levels | own checks 3 |
-| Static IR drop, slice | 0.5% | passes sign-off `ir` at 26.3 mW | ime_slice signoff 3 (diagnostic) |
-| Static IR drop, top | 1.5% | 3.83% on VDD, 1.57% on VSS | anteater_ime signoff 2 (diagnostic) |
-| Slews | Liberty's limits | slice 33 pins at FF (worst 324.3 ps), clock pins pass; top 35 pins at SS, 8 clock pins at 85.0 ps at TT | both sign-off runs |
-| Line and branch coverage | 90% | 100% lines, 98.6% branches | sign-off `coverage`, commit `2fc6fe7` |
-| Mutants | 26 of 30, 14 of 20 control | pass: 29 of 30, 17 of 20 control, 4 survivors | sign-off `mutants`, commit `2fc6fe7`; runs/mutants_1.rst |
-| Scan shift, every chain | passes | slice 4 chains (973 to 976 flops), flat top 40 chains (92 to 1,425 flops) | own checks 3 |
+| Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +5.2 ps at SS | ime_slice signoff 4, runs/make_signoff_4.rst |
+| Hold, slice | no negative slack | met: +7.6 ps at FF, +15.9 ps at SS | ime_slice signoff 4 |
+| Core clock, top | 888.9 ps | setup -43.3 ps at SS, 31 endpoints, from `u_slice_b0/bank_rdata` through the crossbar; flat timing -152.3 ps | anteater_ime signoff 3, own checks 4 |
+| Hold, top | no negative slack | -10.4 ps at FF, 35 endpoints, worst from `scan_in[9]` into a slice; flat -20.1 ps at FF | anteater_ime signoff 3, own checks 4 |
+| Sustained cycles per macroblock | at most 570 | 544 | bench `test=workload`, both sign-off runs |
+| Read latency, every bank | same, at most 8 | 5 from every bank to engine A | own checks 4 |
+| Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | own checks 4 |
+| Slice cells | planned 24,000, bar 72,000 | 35,733 at synthesis, 43,956 routed (taps included) | ime_slice signoff 4 |
+| Top cells, own | planned 16,000, bar 48,000 | 40,169 at synthesis, 58,736 routed (taps included) | anteater_ime signoff 3 |
+| Slice utilization | 54% (routed) | 54.8% | own checks 4 |
+| Outline | 4:3 | 1.3333, and every floorplan target of the routed top | own checks 4 |
+| Channels and spine | at most 12 um | widest 11.88 um in both rows | own checks 4 |
+| Engine separation, pins | A west, B east; south pin order | pass | own checks 4 |
+| Top global-route overflow | 0 | 0 | anteater_ime grt 6 |
+| DRC, LVS, routing, slice | clean | pass | ime_slice signoff 4 |
+| DRC, LVS, routing, top | clean | pass | anteater_ime signoff 3 |
+| SLVT share | at most 32% | 0.5% slice, 1.9% top | final reports of make signoff 4 |
+| Static IR drop, slice | 0.5% | 0.24% VDD, 0.38% VSS at 26.3 mW | ime_slice signoff 4 |
+| Static IR drop, top | 1.5% | 0.56% VDD, 0.47% VSS | anteater_ime signoff 3 |
+| Slews | Liberty's limits | slice 22 pins at FF (worst 339.7 ps), clock pins pass; top 36 pins at SS (worst 518.0 ps), 16 clock pins up to 159.2 ps at TT | both sign-off runs |
+| Line and branch coverage | 90% | slice 100% and 100%, top 100% and 98.6% | sign-off `coverage`, both levels |
+| Mutants | 26 of 30, 14 of 20 control | slice 30 of 30 and 15 of 20 (5 survivors); top 29 of 30 and 17 of 20 (4 survivors) | sign-off `mutants`; runs/mutants_1.rst, runs/mutants_2.rst |
+| Scan shift, every chain | passes | slice 4 chains, flat top 40 chains | own checks 4 |
 
 ## Status
 
 Figures below come from the records in `runs/`, each of which names its
-commit. The runs named above are in runs/make_signoff_3.rst, where the
-"diagnostic" runs are sign-off of the same build with the bench of commit
-`c7d32df`, so that power, IR drop, gatesim and mutants could judge the
-layout while the bench of `dc3291e` fails on this RTL.
+commit. The runs named above are in runs/make_signoff_4.rst.
 
 Closed in this state:
 - Specification, interface specification and review table (`doc/`).
-- Full RTL at N = 4, reference model and testbench. On commit `2fc6fe7` the
-  nine bench runs pass under sign-off with `bench_mb_cycles` 544, coverage
-  is 100% of lines and 98.6% of branches, and mutants pass with 4 survivors.
-  The bench checks the safety outputs in every cycle against a shadow of
-  ERROR_STATUS, and its `reset_short` run applies core resets of 1 to 3
-  cycles.
+- Full RTL at N = 4, reference model and testbench. The nine bench runs pass
+  under sign-off at both levels with `bench_mb_cycles` 544. The bench checks
+  the safety outputs in every cycle against a shadow of ERROR_STATUS, and
+  its `reset_short` run applies core resets of 1 to 3 cycles.
 - RTL freeze at commit `035657a` (runs/rtl_freeze.rst). Changes since then
   each name their reason in the commit.
-- `make signoff` from an empty folder ran to its end: both levels to GDS,
-  both sign-off runs and every own check (make signoff 3).
-- Top timing after the clock tree: setup -1.3 ps and 119 hold buffers
-  (7,308 before the registered gate resets), global route with no overflow
-  at -1.7 ps, detailed route to 0 violations in 1 h 45 min.
-- Slice hold and clock slews are met. Its diagnostic sign-off run passes 21
-  checks, drc, ir (26.3 mW), gatesim, equiv and mutants among them.
-- Shift-mode setup of the top passes with functional port budgets of 0.4 of
-  the shift period.
+- Slice layout: setup, hold, routing, drc, lvs, parasitics, IR drop, clock
+  tree, gatesim, equivalence and mutants pass in sign-off (26 checks).
+- Top layout: routing, drc, lvs, parasitics, IR drop, macros, grid, power,
+  equivalence and the clock skew at the ports pass in sign-off.
+- The repair on each routed database swaps threshold voltages for setup,
+  slow pins and hold without touching a wire (`flow/eco_swap.tcl`,
+  `flow/eco_apply.tcl`). The slice also repairs and routes again before it.
 - Own checks that pass: read latency, four-state, scan shift through every
-  chain of both levels, 16 of 17 slice and 23 of 24 top floorplan targets.
-- CI: `make ci` passed on a clean clone of commit `d7b7886` in 12 min 17 s,
-  run beside two sign-off runs.
+  chain of both levels, every floorplan target of the routed top and 16 of
+  17 of the slice.
+- CI: `.ci/run` passed on a clean clone of commit `30dbb76` in 540 s, with
+  an empty HOME, run beside the slice's repair.
 
 Open:
-- Not yet built: the RTL fix of `mb_ready` after a core reset (`2fc6fe7`),
-  the slice repair's clock-leaf split inside its incremental route
-  (`eb1eade`), and the top's threshold swaps made on the routed database
-  with extraction moved after the route stage's database is written
-  (`3d54d71`, `61ccb01`, `d7b7886`). The final stage now stops on a signal
-  net without a wire. A trial of the top's repair, fill and GDS with
-  these scripts on this build's routed database passes routing, lvs and
-  parasitics in sign-off and clears the M2 drc misses, and leaves setup
-  -22.9 ps and hold -9.1 ps at FF (run anteater_ime eco 3, trial).
-- Top drc in the power grid: 1,410 M6.W.2 (M6 wider than 640 nm) and
-  90,100 V6.S.1-2-3 spacings in the grid's via arrays, in both the sign-off
-  run and the trial.
-- Slice: setup -3.2 ps on one adder path after the repair's last route,
-  which no stage times again; 33 pins over the slew limit at FF by up to
-  4.3 ps; utilization 54.8% against 54%.
-- Top hold: -66.3 ps at SS from the refill data inputs, whose registers sit
-  on a gated leaf 107 ps after the mean clock latency that the input budget
-  is referred to. Hold was met after global route (+8.0 ps) and lost in the
-  route; the top's repair only swaps threshold voltages.
-- Top setup -10.2 ps from `u_slice_b2/bank_rdata`, 8 clock pins at 85.0 ps
-  and 35 data pins over the slew limit at SS.
-- Top IR drop 3.83% on VDD, worst at a refill clock buffer in the band, and
-  1.57% on VSS, against 1.5%.
-- Flat timing: the slice's own hold repair put two HB2xp67 cells (559 ps at
-  SS) on its `rst_n` input, which the top's reset budget cannot carry
-  (-156.5 ps); shift setup -305.9 ps and hold up to -72.8 ps.
-- The top was placed on the slice's global-route LEF, which differs from
-  the final one in its SLVTN and SLVTP obstructions (sign-off `macros`).
-- Two south pins share an x on two layers, so the pin-order check reads
-  them reversed.
-- Cell counts are above plan (slice 35,733 against 24,000, top 40,039
+- Top setup -43.3 ps at SS on 31 endpoints, from the slices' `bank_rdata`
+  through the crossbar to the engine A lane words. The clock tree of this
+  build started its repair at -270 ps on the clock-gate enables (-187 ps in
+  make signoff 3) and ended at -74.4 ps, and the routed top read -97.8 ps
+  before its swaps. Make signoff 3 had -1.3 ps after the same stage.
+- Top hold -10.4 ps at FF on 35 endpoints. The repair after routing only
+  swaps threshold voltages, and slowing 448 cells gained 7.7 ps.
+- Top clock slews: the gated tree of `u_refill.head_clock` has no leaf
+  buffers, and 16 of its register clock pins reach up to 159.2 ps at TT
+  against 60.
+- Data slews over 320 ps: slice 17 pins at TT and 22 at FF (worst
+  339.7 ps), top 36 at SS (worst 518.0 ps). Sign-off's extraction sets the
+  cut resistances itself (17.2 ohm for V1 to V3), higher than those the
+  flow's extraction reads, so the flow saw no slice pin over 300 ps.
+- The top's `levels` check stays open while the slice's own run is open.
+- Flat timing fails: setup -152.3 ps at SS from `rst_n`, where the flat run
+  refers the input budget to a mean clock latency of 631.6 ps against
+  491.0 ps in the top's own run; hold -20.1 ps at FF from the top's registers
+  into the slices. The slice's own hold repair puts two HB2xp67 cells on its
+  `rst_n` input (559 ps at SS in make signoff 3), which its input budget of
+  0 ps at the mean latency calls for.
+- Slice utilization 54.8% against 54%.
+- Cell counts are above plan (slice 35,733 against 24,000, top 40,169
   against 16,000), inside sign-off's bar of 1.5 times the setting.
 - Four top mutants survive (runs/mutants_1.rst): a reference-row select
   stuck at 1, `read_pending` stuck at 1, the lane's `u_word_gate` enable
@@ -126,23 +111,29 @@ Open:
   short core resets, but the check could not prove them and no test catches
   them. The analysis of two of them rests on the top's fill and row order,
   so a slice driven by another top would show them at `lane_sum`.
-- The slice's own mutant draw (diagnostic run) passes with 6 survivors that
-  have not been analysed: an ECC flip bit stuck at 0, `input_stage` stuck at
-  1 in a staging gate, `reset_n` inverted in the read-data gate, a
-  next-row compare stuck at 1, a reference-row shift enable stuck at 1 and
-  `~input_stage` stuck at 1 in `reference_load`.
+- Five slice mutants survive (runs/mutants_2.rst). Four clock-gate enable
+  faults of the lane change `lane_sum` only under slice inputs that the top
+  never drives. The slice unit test `tests/unit/slice` catches them, but no
+  sign-off check runs it. The fifth inverts `reset_n` in the read-data gate
+  and changes only values that no specification defines.
+- Unit tests are run by no make target, CI job or sign-off check. The slice
+  test had failed 277 of 1,912 checks since the slice registered `rst_n`
+  (repaired in `8649537`), and `tests/unit` `tb_registers` stops at its time
+  limit after "no access in the first cycle after reset" (a listed miss).
 - Bench weaknesses: a status bit that rises a few cycles late but before
   its result leaves passes; an injection replaced before it acts keeps its
   bits allowed until the next reset; a flush has no cycle deadline for
   clearing the row retry; the `reset_short` wait times come from a trace of
   the current RTL, so a change in its timing would move the resets without
-  notice.
+  notice. The slice unit test checks that `lane_sum` and `bank_rdata` hold
+  between results, which neither specification states.
 - `res_data` while `res_valid` is low is left open by the interface
   specification, so a fault that changes only that value cannot be caught by
   a test written from it, although the mutants check counts it.
-- The kit's SRAM model ORs each write into the old word. The bench's cases
-  never rewrite a searched address with different data, so a rewrite with new
-  data is not tested in simulation.
+- The kit's SRAM model ORs each write into the old word. The bench's `ring`
+  and `reset_short` cases rewrite 448 and 384 addresses with new data, and
+  `reset_short` fails with 8 errors on that model. Sign-off simulates the
+  SRAM with a model that replaces the word, on which every run passes.
 
 ## Layout of the repository
 
