@@ -59,3 +59,11 @@ Not checked here
 
 The drc deck, ir and the effect on routing were not run in these trials.
 They are judged by the sign-off of make signoff 4.
+
+Result
+------
+
+In make signoff 4 the drc deck found no grid marker, and the band's rail no
+longer peaks. With the slices' power counted, the drop over the slices rose
+from 1.57% to 1.72% on VSS, about 2 mV more than make signoff 3, and fails
+the 1.5% limit on both supplies (runs/make_signoff_4.rst).

@@ -38,7 +38,7 @@ Changes since make signoff 3, each proven on that build's databases first:
    ================  =====================================  ==========================
    ime_slice         FAIL, 23 passed                        electrical
    anteater_ime      FAIL, 19 passed                        slack, clocks, electrical,
-                                                            levels
+                                                            levels, ir (rerun)
    ================  =====================================  ==========================
 
 Every other check that failed did so only because its pending row from make
@@ -99,11 +99,12 @@ it to -43.3 ps and -13.2 ps at FF.
    Hold at FF                  -45.0 ps                  -10.4 ps, 35 ends
    Routing, lvs, parasitics    147 open nets             pass
    drc                         959 M2.S.6, 90,100 V6     pass
-   IR drop VDD, VSS            3.84%, 1.57%              0.56%, 0.47%
+   IR drop VDD, VSS            3.84%, 1.57%              1.63%, 1.72% (rerun)
    Clock pins over 60 ps, TT   8, worst 85.0 ps          16, worst 159.2 ps
    Data slews over 320 ps, SS  35, worst 396.8 ps        36, worst 518.0 ps
    macros                      SLVT obstructions         pass
-   Power at TT                 n/a                       25.2 mW (estimate)
+   Power at TT                 234.3 mW                  235.6 mW (rerun,
+                                                         estimate)
    ==========================  ========================  ====================
 
 The worst setup path leaves ``u_slice_b0/bank_rdata[65]`` 562 ps after the
@@ -159,8 +160,19 @@ same build and commit, with ``--record``, and ended open on its slews alone::
 Its figures, and the top's from a run of its placement, size, slack, power,
 design and bench checks with ``--record``, are those of ``runs/signoff.csv``.
 
-Not done
---------
+The top's sign-off was run again on the rewritten pending list, from 04:08
+to 04:38::
 
-The top's sign-off was not run again on the rewritten pending list. Its stale
-rows were read from the run above, where every check under them passed.
+    SIGNOFF FAIL anteater_ime (not signed off): 24 passed; failed: ir, record;
+      open: slack, clocks, electrical, levels
+
+The slice's run now said OPEN on the same GDS, so each slice copy counted
+with its own run's power: 235.6 mW in all, where the first run counted the
+top's 25.2 mW alone. With that current the static drop is 1.63% on VDD and
+1.72% on VSS, worst over the slices (11.4 mV at ``u_slice_a2``, 12.0 mV at
+``u_slice_b0``), against 1.5%. In make signoff 3, at 234.3 mW, VSS read
+1.57%, so the stacks of four cuts a layer into the slices cost about 0.15%
+there, while the band's rail miss (3.84% on VDD) is gone. The slices are fed
+only where an M8 strap crosses one of their M5 straps. ``ir`` went on the
+pending list, and ``record`` failed on the power figure recorded from the
+first run, which was recorded again from a run of the power check.

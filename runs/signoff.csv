@@ -7,7 +7,7 @@ anteater_ime,excepted_endpoints,80
 anteater_ime,exceptions,4
 anteater_ime,hold_slack_ns,-0.010367
 anteater_ime,period_ns,0.888889
-anteater_ime,power_mw,25.1932
+anteater_ime,power_mw,235.62
 anteater_ime,setup_slack_ns,-0.043266
 anteater_ime,synth_cells,40169
 anteater_ime,timed_endpoints,47514

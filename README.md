@@ -14,9 +14,9 @@ The design is **not signed off**. Both levels were built to GDS by the stages
 of `make signoff` (run make signoff 4, flow of commit `d3c2a5f`, sign-off on
 `30dbb76`). The slice's sign-off ends `SIGNOFF OPEN`: every check passes but
 its slews (22 pins at FF, worst 339.7 ps against 320). The top's routing,
-lvs, drc, parasitics, IR drop and macros now pass. It misses setup by
-43.3 ps and hold at FF by 10.4 ps, and its slews and the clock slews of one
-gated tree are open.
+lvs, drc, parasitics and macros now pass. It misses setup by 43.3 ps, hold
+at FF by 10.4 ps and static IR drop over the slices (1.72% against 1.5%),
+and its slews and the clock slews of one gated tree are open.
 
 ![anteater_ime routed](runs/anteater_ime_routed.png)
 
@@ -46,7 +46,7 @@ are power and IR drop.
 | DRC, LVS, routing, top | clean | pass | anteater_ime signoff 3 |
 | SLVT share | at most 32% | 0.5% slice, 1.9% top | final reports of make signoff 4 |
 | Static IR drop, slice | 0.5% | 0.24% VDD, 0.38% VSS at 26.3 mW | ime_slice signoff 4 |
-| Static IR drop, top | 1.5% | 0.56% VDD, 0.47% VSS | anteater_ime signoff 3 |
+| Static IR drop, top | 1.5% | 1.63% VDD, 1.72% VSS at 235.6 mW, worst over the slices | anteater_ime signoff 3, rerun |
 | Slews | Liberty's limits | slice 22 pins at FF (worst 339.7 ps), clock pins pass; top 36 pins at SS (worst 518.0 ps), 16 clock pins up to 159.2 ps at TT | both sign-off runs |
 | Line and branch coverage | 90% | slice 100% and 100%, top 100% and 98.6% | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 of 30 and 15 of 20 (5 survivors); top 29 of 30 and 17 of 20 (4 survivors) | sign-off `mutants`; runs/mutants_1.rst, runs/mutants_2.rst |
@@ -67,8 +67,9 @@ Closed in this state:
   each name their reason in the commit.
 - Slice layout: setup, hold, routing, drc, lvs, parasitics, IR drop, clock
   tree, gatesim, equivalence and mutants pass in sign-off (26 checks).
-- Top layout: routing, drc, lvs, parasitics, IR drop, macros, grid, power,
-  equivalence and the clock skew at the ports pass in sign-off.
+- Top layout: routing, drc, lvs, parasitics, macros, grid, power,
+  equivalence and the clock skew at the ports pass in sign-off (24 checks
+  in its rerun). The band's IR drop miss of make signoff 3 is gone.
 - The repair on each routed database swaps threshold voltages for setup,
   slow pins and hold without touching a wire (`flow/eco_swap.tcl`,
   `flow/eco_apply.tcl`). The slice also repairs and routes again before it.
@@ -93,6 +94,11 @@ Open:
   339.7 ps), top 36 at SS (worst 518.0 ps). Sign-off's extraction sets the
   cut resistances itself (17.2 ohm for V1 to V3), higher than those the
   flow's extraction reads, so the flow saw no slice pin over 300 ps.
+- Top static IR drop 1.63% on VDD and 1.72% on VSS against 1.5%, worst over
+  the slices, with each slice's own power counted (235.6 mW in all). The
+  slices are fed only where an M8 strap crosses one of their M5 straps,
+  through stacks that now hold four cuts a layer so as to meet the via
+  rules; VSS read 1.57% with the old stacks in make signoff 3.
 - The top's `levels` check stays open while the slice's own run is open.
 - Flat timing fails: setup -152.3 ps at SS from `rst_n`, where the flat run
   refers the input budget to a mean clock latency of 631.6 ps against
