@@ -70,3 +70,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_mb_cycles"
 max = 570
+
+# Outline: the 4:3 rectangle that the slices at 54% utilization, the band and
+# the channels give, 434.16 x 325.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 141400
