@@ -115,15 +115,17 @@ build/%/reports/placed_summary.txt: build/%/report.stamp
 # ----------------------------------------------------------------------------
 # Clock tree, routing and fill
 # ----------------------------------------------------------------------------
+# A level's own steps within a shared stage (flow/STAGE_LEVEL.tcl) count as
+# inputs of that level's stage only.
 build/%/cts.stamp: build/%/4_place.odb flow/cts.tcl flow/clock_balance.tcl constraints/%_func.sdc \
-        $$(call route_tcl,$$*) $$(route_views_$$*) FORCE
+        $$(call route_tcl,$$*) $$(route_views_$$*) $$(wildcard flow/cts_$$*.tcl flow/clock_gates_$$*.tcl) FORCE
 	$(stamp)
 
 build/%/5_cts.odb: build/%/cts.stamp
 	$(call run_openroad,$*,flow/cts.tcl,5_cts,grt)
 
 build/%/grt.stamp: build/%/5_cts.odb flow/global_route.tcl constraints/%_func.sdc \
-        $$(call route_tcl,$$*) FORCE
+        $$(call route_tcl,$$*) $$(wildcard flow/grt_$$*.tcl) FORCE
 	$(stamp)
 
 build/%/5_grt.odb: build/%/grt.stamp

@@ -41,6 +41,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $detached] SRAM and [llength $hardened] block clock pins detached"
 
+source_level_step clock_gates
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
@@ -295,6 +297,8 @@ read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
+
+source_level_step cts
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -35,5 +35,5 @@ write_db $build_dir/5_route.odb
 # Extraction drops the router's min-area patches from the database, so it runs
 # only after the database is written, and the repair stage reads the SPEF.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_layout
 write_spef $build_dir/5_route.spef

@@ -128,7 +128,7 @@ foreach name $split_nets {
 # ----------------------------------------------------------------------------
 # Delay cells for hold repair only: repair_design used HB1xp67 as a wire
 # buffer on the worst routed path, -38.3 ps (run ime_slice eco 3).
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
@@ -182,7 +182,7 @@ write_db $build_dir/5_eco_routed.odb
 # sizing alone, and endpoints within the hold margin get a delay cell at the
 # pin where setup allows. A detailed route that kept the other wires broke
 # 6,185 nets in a trial, so every wire is routed again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_layout
 write_spef $build_dir/5_eco.spef
 read_spef $build_dir/5_eco.spef
 report_worst_slack -max
@@ -251,5 +251,5 @@ if {$resized > 0 || $added > 0} {
 # parasitics, extracted after it is written so that it keeps the router's
 # min-area patches.
 write_db $build_dir/5_eco_repaired.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_layout
 write_spef $build_dir/5_eco_repaired.spef

@@ -53,5 +53,5 @@ write_def $build_dir/6_final.def
 
 # ASAP7 has one extraction rule set, which serves every corner.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_layout
 write_spef $build_dir/6_final.spef

@@ -56,6 +56,7 @@ puts "global_route: overflow [overflow_of $build_dir/reports/grt_congestion.rpt]
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+source_level_step grt
 repair_design -slew_margin $grt_slew_margin -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_displacement

@@ -88,3 +88,35 @@ proc prepare_design {} {
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
 }
+
+# ----------------------------------------------------------------------------
+# Steps of one level
+# ----------------------------------------------------------------------------
+# A stage shared by both levels sources flow/STAGE_LEVEL.tcl where it exists,
+# so that a step of the top's own does not rerun the slice.
+proc source_level_step {stage} {
+    set script flow/${stage}_$::design.tcl
+    if {[file exists $script]} {
+        uplevel #0 [list source $script]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The technology LEF gives the cut layers no resistance, so OpenRCX took every
+# via as a short, and the routed slice showed no slew over 300 ps where
+# sign-off, which sets these, found 22 over 320 ps (make signoff 4). The cuts
+# take the platform's via resistances (setRC.tcl), in ohms.
+set cut_resistances {
+    V1 17.2  V2 17.2  V3 17.2  V4 11.8  V5 11.8
+    V6 8.2   V7 8.2   V8 6.3   V9 6.3
+}
+
+proc extract_layout {} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} $::cut_resistances {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+}

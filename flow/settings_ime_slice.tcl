@@ -16,10 +16,13 @@ set sdc_shift constraints/ime_slice_shift.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 # Utilization counts cells, taps and SRAMs over the core. The outline is sized
-# for the synthesized cell area plus its growth to the routed database, 10.7%
-# in the first pass to GDS (the outline fixed at RTL freeze).
-set target_utilization 0.54
-set area_growth        1.107
+# for the synthesized cell area plus its growth to the routed database, 13.4%
+# in make signoff 4 (4,798.9 to 5,440.4 um2 with taps). At 53.8% the core
+# comes out 478 rows by 240 width steps, the largest slice that keeps the top
+# inside its 434.16 by 325.62 um goal, so that repair has 0.2 points of
+# utilization before the slice reads over 54%.
+set target_utilization 0.538
+set area_growth        1.134
 set macro_halo         2.0
 set edge_margin        0.54
 # Pins use M5 alone. A mirrored copy lands on the top's tracks only if every
@@ -44,7 +47,10 @@ set strap_offset  1.5
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
-set place_density      0.62
+# At 0.62 the lane packed against the pin edge and left the south third of
+# the core empty (make signoff 4), with long nets to the SRAMs' pins and 22
+# slews over the limit. At 0.52 the cells spread over the whole core.
+set place_density      0.52
 set min_routing_layer  M2
 set max_routing_layer  M5
 set min_clock_layer    M4
