@@ -28,8 +28,20 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width \
     -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M8 -width $upper_width -pitch $upper_pitch \
-    -offset [expr {$upper_pitch / 4.0}]
+# The first strap of a pair is VSS, centred 1 um below a slice row's centre
+# line, and VDD follows 2 um above it.
+proc row_line {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2.0 / 1000.0}]
+}
+set south_line [row_line u_slice_a2]
+set north_line [row_line u_slice_a0]
+set m8_pitch   [expr {($north_line - $south_line) / ceil(($north_line - $south_line) / $upper_pitch)}]
+set core_y     [expr {[[[ord::get_db_block] getCoreArea] yMin] / 1000.0}]
+set m8_offset  [expr {fmod($south_line - ($upper_width + $m8_spacing) / 2.0 - $core_y, $m8_pitch)}]
+puts [format "pdn: M8 pairs at a %.3f um pitch from %.3f um" $m8_pitch $m8_offset]
+add_pdn_stripe -grid core -layer M8 -width $upper_width -pitch $m8_pitch \
+    -spacing $m8_spacing -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $upper_width -pitch $upper_pitch \
     -offset [expr {$upper_pitch / 4.0}]
 add_pdn_connect -grid core -layers {M1 M2}

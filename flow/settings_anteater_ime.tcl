@@ -48,6 +48,13 @@ set strap_offset  0.3
 # halves the M5 and M8 runs between feeds.
 set upper_width   1.6
 set upper_pitch   10.0
+# Sign-off draws each slice's current from its M5 straps at the slice's
+# centre line, and 8 of the 11.4 mV of drop there lay on the 0.12 um strap,
+# 3.9 ohm/um, between that line and the next M8 stack 2.8 um away (make
+# signoff 4, u_slice_a2). The M8 straps therefore come in VSS and VDD pairs,
+# 0.4 um apart, around the centre line of each slice row, at the pitch under
+# upper_pitch that fits a whole number of times between the two lines.
+set m8_spacing    0.4
 
 # ----------------------------------------------------------------------------
 # Placement and repair

@@ -11,6 +11,10 @@ set cts_root_buffer      BUFx12_ASAP7_75t_L
 # 60 ps clock-pin limit at TT (run anteater_ime signoff 1).
 set cts_cluster_size     16
 set cts_cluster_diameter 40
+# Clock gates are cloned until each copy clocks at most this many registers
+# within this span (flow/clock_gates_anteater_ime.tcl).
+set gate_cluster_size    16
+set gate_cluster_span    40.0
 set balanced_clocks      {clk axi_clk}
 set balance_tolerance    10.0
 set balance_limit        40
