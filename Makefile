@@ -137,13 +137,14 @@ build/%/route.stamp: build/%/5_grt.odb flow/detail_route.tcl $$(call route_tcl,$
 build/%/5_route.odb: build/%/route.stamp
 	$(call run_openroad,$*,flow/detail_route.tcl,5_route,grt)
 
-# A repair that adds cells must route every wire again, so the top only swaps
-# threshold voltages. The slice repairs and routes again (eco.tcl), and then
-# swaps too. Swaps are chosen in one run (eco_swap.tcl) and made on the routed
-# database in a second (eco_apply.tcl), because the repair's incremental
-# route deletes the wires of the nets it touches.
+# The slice repairs and routes every wire again (eco.tcl), and then swaps
+# threshold voltages. Swaps are chosen in one run (eco_swap.tcl) and made on
+# the routed database in a second (eco_apply.tcl), because the repair's
+# incremental route deletes the wires of the nets it touches. The top, whose
+# route takes 1 h 45 min, swaps and then adds hold delay cells whose nets
+# alone are routed again (eco_hold.tcl).
 eco_runs_ime_slice    := flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl
-eco_runs_anteater_ime := flow/eco_swap.tcl flow/eco_apply.tcl
+eco_runs_anteater_ime := flow/eco_swap.tcl flow/eco_apply.tcl flow/eco_hold.tcl
 
 # The repair reads the routed slice's views: on the global-route views the
 # top's swaps left 22.9 ps of setup at sign-off where they saw 6.0 (run

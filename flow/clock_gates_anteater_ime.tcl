@@ -3,12 +3,11 @@
 # ============================================================================
 
 # The tree builder clusters no sinks on a gated net of under 200 registers, so
-# each gate of the current buffer and the refill head drove about 140
-# registers over 120 um through four levels with no leaf buffers (make
-# signoff 4). Their clock pins reached 159 ps of slew, the gates sat 140 ps
-# ahead of their registers, which left the enables 270 ps short, and the late
-# leaves called for 7,873 hold buffers on the scan hops into them. Each gate
-# is cloned here so that every copy clocks one cluster of registers and is
+# each gate of the current buffer and the refill drove about 140 registers
+# over 120 um through four levels with no leaf buffers (make signoff 4).
+# Their clock pins reached 159 ps of slew, and the gates sat 140 ps ahead of
+# their registers, which left the enables 270 ps short. Each such gate is
+# cloned here so that every copy clocks one cluster of registers and is
 # placed among them, and the tree then treats each copy like a leaf.
 
 # Splits a list of {iterm x y} along its longer side until every group holds
@@ -53,7 +52,7 @@ foreach gate [$block getInsts] {
         lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
                             [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    if {[llength $points] <= $gate_cluster_size} {
+    if {[llength $points] <= $gate_cluster_size || [llength $points] >= $gate_clone_limit} {
         continue
     }
     incr gates

@@ -11,10 +11,15 @@ set cts_root_buffer      BUFx12_ASAP7_75t_L
 # 60 ps clock-pin limit at TT (run anteater_ime signoff 1).
 set cts_cluster_size     16
 set cts_cluster_diameter 40
-# Clock gates are cloned until each copy clocks at most this many registers
-# within this span (flow/clock_gates_anteater_ime.tcl).
+# Clock gates with fewer registers than the tree builder clusters are cloned
+# until each copy clocks at most this many within this span
+# (flow/clock_gates_anteater_ime.tcl).
+set gate_clone_limit     200
 set gate_cluster_size    16
 set gate_cluster_span    40.0
+# Gates whose registers are clocked late on purpose, and by how much after the
+# registers' mean at SS (flow/cts_anteater_ime.tcl)
+set late_gates           {u_crossbar.u_port_gate.u_cell 30.0}
 set balanced_clocks      {clk axi_clk}
 set balance_tolerance    10.0
 set balance_limit        40
@@ -24,7 +29,11 @@ set balance_step         60.0
 # The top is built on the slice's global-route views, and the routed slices
 # were clocked 21 to 42 ps later than those views said, which cost the paths
 # into the slices 18.4 ps of hold at FF in flat timing (run own checks 2).
-set hold_margin          15.0
+# That margin is kept at the slices' clock pins alone, as their hold
+# uncertainty (the SDC's 8 ps and 10 more), because at every register it
+# called for 7,873 hold buffers on the scan hops of the top (make signoff 4).
+set hold_margin            5.0
+set slice_hold_uncertainty 18.0
 # The slices' own clock tree: its buffer, and the longest wire between two of
 # them on the trunk from the port.
 set block_tree_buffer    BUFx12_ASAP7_75t_L

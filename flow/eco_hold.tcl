@@ -1,0 +1,109 @@
+# ============================================================================
+# eco_hold.tcl : hold delay cells on the routed top, routed incrementally
+# ============================================================================
+
+source flow/settings_$::env(LEVEL).tcl
+source flow/settings_$::env(LEVEL)_route.tcl
+source flow/settings_$::env(LEVEL)_eco.tcl
+source flow/platform.tcl
+
+read_db $build_dir/5_eco.odb
+prepare_design
+
+set_routing_layers \
+    -signal $min_routing_layer-$max_routing_layer \
+    -clock  $min_clock_layer-$max_routing_layer
+
+# ----------------------------------------------------------------------------
+# Parasitics of the swapped database
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_layout
+write_spef $build_dir/5_eco_hold.spef
+read_spef $build_dir/5_eco_hold.spef
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Delay cells
+# ----------------------------------------------------------------------------
+# Every endpoint within the hold margin whose setup has room gets a delay cell
+# beside its pin. The new nets have no wires yet, which shortens their delay,
+# so a pin that one cell does not mend gets another, up to three.
+set block   [ord::get_db_block]
+set touched {}
+set added   0
+global_route -start_incremental
+for {set pass 0} {$pass < 3} {incr pass} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 \
+                      -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin slack_max] > $eco_delay_setup_room} {
+            lappend endpoints $pin
+        }
+    }
+    puts "eco_hold: pass $pass, [llength $endpoints] endpoints within the margin with setup room"
+    foreach pin $endpoints {
+        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+            set bterm    [$block findBTerm [get_full_name $pin]]
+            set location [[lindex [$bterm getBPins] 0] getBBox]
+            lappend touched [[$bterm getNet] getName]
+        } else {
+            set location [$iterm getBBox]
+            lappend touched [[$iterm getNet] getName]
+        }
+        set x [ord::dbu_to_microns [expr {([$location xMin] + [$location xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$location yMin] + [$location yMax]) / 2}]]
+        insert_buffer -buffer_cell $eco_delay_cell -load_pins $pin -location [list $x $y] \
+            -buffer_name eco_hold_$added -net_name eco_hold_${added}_net
+        lappend touched eco_hold_${added}_net
+        incr added
+    }
+}
+report_worst_slack -min
+puts "eco_hold: $added delay cells"
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+# Only the delay cells may move, and every net of a cell that moved is routed
+# again.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement $legalize_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Incremental detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+    -output_drc           $build_dir/reports/eco_hold_drc.rpt \
+    -droute_end_iter      $route_iterations \
+    -drc_report_iter_step 10 \
+    -verbose 1
+check_antennas -report_file $build_dir/reports/eco_hold_antennas.rpt
+
+write_db $build_dir/5_eco.odb

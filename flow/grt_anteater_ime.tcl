@@ -1,0 +1,27 @@
+# ============================================================================
+# grt_anteater_ime.tcl : top steps ahead of repair at global route
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock network held
+# ----------------------------------------------------------------------------
+# As in the clock tree stage (flow/cts_anteater_ime.tcl)
+set held 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set_dont_touch [get_cells [[$iterm getInst] getName]]
+            incr held
+        }
+    }
+}
+puts "clock network: $held cells held"
+
+# ----------------------------------------------------------------------------
+# Hold margin at the slices
+# ----------------------------------------------------------------------------
+# The slices' clock pins keep the hold margin of the clock tree stage.
+set_clock_uncertainty -hold $slice_hold_uncertainty [get_pins u_slice_*/clk]
