@@ -309,9 +309,15 @@ gate-%: build/%/4_place.odb
 # Project's own reports
 # ----------------------------------------------------------------------------
 .PHONY: read-latency fourstate scan flat-timing
-read-latency: build/anteater_ime/1_synth.v build/ime_slice/1_synth.v flow/read_latency.py
+# Both reports are written even when the first one fails.
+read-latency: build/anteater_ime/1_synth.v build/ime_slice/1_synth.v \
+        build/anteater_ime/6_final.v build/ime_slice/6_final.v flow/read_latency.py
+	@status=0; \
 	$(PYTHON) flow/read_latency.py --top build/anteater_ime/1_synth.v --slice build/ime_slice/1_synth.v \
-	    --report build/anteater_ime/reports/read_latency.txt
+	    --report build/anteater_ime/reports/read_latency_synth.txt || status=1; \
+	$(PYTHON) flow/read_latency.py --top build/anteater_ime/6_final.v --slice build/ime_slice/6_final.v \
+	    --report build/anteater_ime/reports/read_latency_final.txt || status=1; \
+	exit $$status
 
 # Four-state simulation in Icarus: no control output unknown after reset
 fourstate:

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# read_latency.py : read latency per bank from the synthesized netlists
+# read_latency.py : read latency per bank from the netlists
 # ============================================================================
 
 import argparse
@@ -24,6 +24,8 @@ ADDRESS_PIN        = "bank_addr"
 LANE_WORD_PIN      = "lane_word"
 ADDRESS_REGISTER   = "bank_addr"
 LANE_INPUT         = "u_lane.input_word"
+SCAN_ENABLE_PORT   = "scan_en"
+SCAN_ENABLE_PIN    = "SE"
 
 # Stage levels from the address register on, as (level, kind)
 ENGINE_A_STAGES = [("bank", "register"), ("bank", "memory"), ("bank", "register"),
@@ -56,6 +58,75 @@ class Cell:
         self.data_pins  = set()
         self.read_pins  = set()
         self.read_from  = set()
+        self.next_state = None
+        self.functions  = {}
+
+
+def evaluate(expression, values):
+    """Liberty Boolean expression with the variables in values"""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'*&|+^()]", expression)
+    position = 0
+
+    def primary():
+        nonlocal position
+        token = tokens[position]
+        position += 1
+        if token == "!":
+            result = not primary()
+        elif token == "(":
+            result = alternatives()
+            position += 1
+        elif token in ("0", "1"):
+            result = token == "1"
+        else:
+            result = values[token]
+        while position < len(tokens) and tokens[position] == "'":
+            position += 1
+            result = not result
+        return result
+
+    def product():
+        nonlocal position
+        result = primary()
+        while position < len(tokens) and tokens[position] not in ("+", "|", "^", ")"):
+            if tokens[position] in ("*", "&"):
+                position += 1
+            result = primary() and result
+        return result
+
+    def alternatives():
+        nonlocal position
+        result = product()
+        while position < len(tokens) and tokens[position] in ("+", "|", "^"):
+            operator = tokens[position]
+            position += 1
+            right = product()
+            result = (result != right) if operator == "^" else (result or right)
+        return result
+
+    result = alternatives()
+    if position != len(tokens):
+        raise CheckError(f"unparsed next_state {expression!r}")
+    return result
+
+
+def functional_inputs(expression, cell_name):
+    # In functional mode the scan enable is low, so the scan input of a scan
+    # flip-flop is no data input. The inputs are those that the next state
+    # still depends on with the scan enable held at 0.
+    names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
+    free = [name for name in names if name != SCAN_ENABLE_PIN]
+    inputs = set()
+    for index in range(2 ** len(free)):
+        values = {name: bool(index >> bit & 1) for bit, name in enumerate(free)}
+        values[SCAN_ENABLE_PIN] = False
+        for name in free:
+            flipped = dict(values, **{name: not values[name]})
+            if evaluate(expression, values) != evaluate(expression, flipped):
+                inputs.add(name)
+    if not inputs:
+        raise CheckError(f"{cell_name}: next_state {expression!r} has no data input")
+    return inputs
 
 
 def read_liberty(path, cells):
@@ -91,7 +162,10 @@ def read_liberty(path, cells):
             if name == "direction" and pin and len(group_stack) == 3:
                 (cell.inputs if value == "input" else cell.outputs if value == "output" else set()).add(pin)
             elif name == "next_state" and group_stack[-1:] == ["ff"]:
-                cell.data_pins |= set(re.findall(r"[A-Za-z_]\w*", value))
+                cell.next_state = value
+                cell.data_pins = functional_inputs(value, cell.name)
+            elif name == "function" and pin and len(group_stack) == 3:
+                cell.functions[pin] = value
             elif name == "address" and group_stack[-1:] == ["memory_read"]:
                 cell.read_pins.add(pin)
                 cell.read_from.add(value)
@@ -271,8 +345,11 @@ class Graph:
         self.stages   = {}
         self.outputs  = {}
         self.blocks   = []
+        self.drivers  = {}
+        self.scan_enables = []
 
         for source, target in module.assigns:
+            self.drivers[target] = (None, None, source)
             if source is not None:
                 self.add(source, target, 0, None)
 
@@ -287,6 +364,11 @@ class Graph:
             if unknown:
                 raise CheckError(f"{module.name}: {instance} has pins {sorted(unknown)} unknown to {cell_name}")
             outputs = [bit for pin in cell.outputs for bit in connections.get(pin, []) if bit is not None]
+            for pin in cell.outputs:
+                for bit in connections.get(pin, []):
+                    self.drivers[bit] = (cell, pin, connections)
+            if cell.kind == "register" and SCAN_ENABLE_PIN in connections:
+                self.scan_enables.append((instance, connections[SCAN_ENABLE_PIN][0]))
 
             if cell.kind == "logic":
                 sources = [bit for pin in cell.inputs for bit in connections.get(pin, [])]
@@ -330,6 +412,38 @@ class Graph:
         self.backward[target].append((source, weight, stage))
 
 
+def check_scan_enable(graph):
+    """Every register's scan enable is the scan_en port behind buffers, or tied low"""
+    module = graph.module
+    if module.ports.get(SCAN_ENABLE_PORT) != "input":
+        raise CheckError(f"{module.name}: no {SCAN_ENABLE_PORT} input")
+    port = (SCAN_ENABLE_PORT, None)
+    known = {port}
+    for instance, bit in graph.scan_enables:
+        trail = []
+        net = bit
+        while net not in known:
+            trail.append(net)
+            driver = graph.drivers.get(net)
+            if driver is None:
+                raise CheckError(f"{module.name}: {instance}/{SCAN_ENABLE_PIN} net {net} has no driver")
+            cell, pin, connections = driver
+            if cell is None:
+                net = connections
+                continue
+            function = cell.functions.get(pin, "")
+            if function == "0":
+                break
+            if function not in cell.inputs or len(connections.get(function, [])) != 1:
+                raise CheckError(f"{module.name}: {instance}/{SCAN_ENABLE_PIN} is driven through "
+                                 f"{cell.name} ({function!r}), not from {SCAN_ENABLE_PORT}")
+            net = connections[function][0]
+            if net is None:
+                raise CheckError(f"{module.name}: {instance}/{SCAN_ENABLE_PIN} is tied to a constant")
+        known.update(trail)
+    return len(graph.scan_enables)
+
+
 def port_bits(module, port, connection):
     bits = module.bits(port)
     if len(bits) != len(connection):
@@ -348,9 +462,9 @@ def base_name(instance):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", default="build/anteater_ime/1_synth.v")
-    parser.add_argument("--slice", default="build/ime_slice/1_synth.v")
-    parser.add_argument("--report", default="build/anteater_ime/reports/read_latency.txt")
+    parser.add_argument("--top", default="build/anteater_ime/6_final.v")
+    parser.add_argument("--slice", default="build/ime_slice/6_final.v")
+    parser.add_argument("--report", default="build/anteater_ime/reports/read_latency_final.txt")
     parser.add_argument("--liberty-dir",
                         default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                              "platforms/asap7/lib/NLDM"))
@@ -380,6 +494,7 @@ def main():
     block = Graph(slice_module, cells, set())
     if block.blocks:
         raise CheckError(f"{SLICE_MODULE}: unexpected sub-blocks {block.blocks[:1]}")
+    scan_registers = check_scan_enable(top) + check_scan_enable(block)
 
     # Slices by bank
     slices = {}
@@ -577,12 +692,14 @@ def main():
         problems.append(f"engine A latency {ENGINE_A_CYCLES} exceeds the limit of {READ_LATENCY_LIMIT}")
 
     # Report
-    lines = ["Read latency from the synthesized netlists",
+    lines = ["Read latency from the netlists",
              "",
              f"Top netlist    {arguments.top}",
              f"Slice netlist  {arguments.slice}",
              f"Counted from the {ADDRESS_REGISTER} registers (edge 0) to the {LANE_INPUT} registers, "
              "one cycle per register and per SRAM read.",
+             f"Scan enables   {scan_registers} register pins, each from {SCAN_ENABLE_PORT} and taken as low"
+             if scan_registers else "Scan enables   none, no scan flip-flops",
              "",
              f"{'Bank':<6}{'Engine':<8}{'Lane':<6}{'Slice':<13}{'Bits':>6}{'Cycles':>10}"]
     for bank, engine, lane, instance, bits, low, high in rows:
