@@ -335,6 +335,15 @@ flat-timing: build/ime_slice/6_final.v build/ime_slice/6_final.spef \
 	    flow/flat_timing.sh
 
 # ----------------------------------------------------------------------------
+# South pin table
+# ----------------------------------------------------------------------------
+# The table is written into doc/ only when the routed order matches the file.
+.PHONY: pin-table
+pin-table: build/anteater_ime/6_final.odb constraints/anteater_ime_south.pins flow/pin_table.tcl
+	DATABASE=build/anteater_ime/6_final.odb PIN_ORDER=constraints/anteater_ime_south.pins TABLE=doc/south_pins.rst \
+	    $(OPENROAD) -no_splash -exit flow/pin_table.tcl
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the sign-off command on each, and the project's own
