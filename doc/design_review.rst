@@ -9,11 +9,17 @@ Anteater-IME Design Review
 1. Findings
 ===========
 
-The plan was read by engineers who had no part in it, with only the
-requirements and the plan, and each finding below comes with the case that
-shows it. The fixes are part of the Anteater-IME Design Specification. The
-table gives the failing case, its severity, the fix and the test or run that
-covers it. Test names are the testbench's runs (``+test=NAME``).
+The implementation plan was reviewed before any design work began. The
+review was made in three independent reads, each given only the requirements
+and the plan, and each searched the whole design
+for one kind of failure: ordinary operation, limits, errors and mode changes,
+and the budgets. A fault was reported only with a case worked through the plan
+that shows it. The review found 17 faults, 6 of high and 11 of medium
+severity, and the plan was changed as each fix below says. The fixes are part
+of the Anteater-IME Design Specification.
+
+The table gives the failing case, its severity, the fix and the test or run
+that covers it. Test names are the testbench's runs (``+test=NAME``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -85,10 +91,10 @@ covers it. Test names are the testbench's runs (``+test=NAME``).
      - A row's last search clears only its own five commits.
      - run ``rows``
    * - R13
-     - A flush does not restore the row position, so a      h retried row is searched in the wrong columns.
-     - igh      T
-     - he flush loads the first column and the count from     r the holding registers.
-     - un ``rows``
+     - A flush does not restore the row position, so a retried row is searched in the wrong columns.
+     - high
+     - The flush loads the first column and the count from the holding registers.
+     - run ``rows``
    * - R14
      - A flush is never accepted, or lets old refill beats into the retried row.
      - high
@@ -108,4 +114,4 @@ covers it. Test names are the testbench's runs (``+test=NAME``).
      - The top's IR-drop analysis has no power figure for the eight slices.
      - medium
      - The top's analysis takes each slice's power from the routed slice under the sustained workload and fails without it.
-     - not built yet: the top's power grid analysis comes with routing
+     - sign-off ``ir`` of the top, which counts each slice copy with the power of the slice's own run (26.3 mW in make signoff 4)
