@@ -9,14 +9,14 @@ Anteater-IME Design Review
 1. Findings
 ===========
 
-The implementation plan was reviewed before any design work began. The
-review was made in three independent reads, each given only the requirements
-and the plan, and each searched the whole design
-for one kind of failure: ordinary operation, limits, errors and mode changes,
-and the budgets. A fault was reported only with a case worked through the plan
-that shows it. The review found 17 faults, 6 of high and 11 of medium
-severity, and the plan was changed as each fix below says. The fixes are part
-of the Anteater-IME Design Specification.
+The implementation plan was reviewed before any design work began. The review
+was made in three independent reads, each given only the requirements and the
+plan, and each searched the whole design for one kind of failure: ordinary
+operation, limits, errors and mode changes, and the budgets. A fault was
+reported only with a case worked through the plan that shows it. The review
+found 17 faults, 6 of high and 11 of medium severity, and the plan was changed
+as each fix below says. The fixes are part of the Anteater-IME Design
+Specification.
 
 The table gives the failing case, its severity, the fix and the test or run
 that covers it. Test names are the testbench's runs (``+test=NAME``).
