@@ -568,11 +568,17 @@ The core height is chosen so that the top outline comes out 4:3, and its
 width is a multiple of 0.432 um, the common multiple of the site and the M5
 pitch, so that mirrored copies stay on the top's tracks.
 
+This was the first sizing. The outline was later sized again with the
+growth measured in the first pass to GDS (10.7%) and the 64 um band of the
+top, and the built outline is given in section 9.1.
+
 7.2 Top
 -------
 
-The top outline is 425.52 by 319.14 um, exactly 4:3. Engine A's slices fill
-the west half and engine B's the east half. The north row holds
+The top outline is exactly 4:3. It is set by a row of four slices with their
+gaps and the spine, and by two rows of slices with the band between them,
+whichever is larger (section 9.1). Engine A's slices fill the west half and
+engine B's the east half. The north row holds
 ``u_slice_a0``, ``u_slice_a1``, ``u_slice_b1`` and ``u_slice_b0`` (MX, MX,
 R180, R180, pins south), and the south row ``u_slice_a2``, ``u_slice_a3``,
 ``u_slice_b3`` and ``u_slice_b2`` (R0, R0, MY, MY, pins north). The band
@@ -580,17 +586,18 @@ between the rows holds all of the top's logic.
 
 .. table:: Top floorplan sizes
 
-   ===================================  ============  ====================================
+   ===================================  ============  ======================================
    Item                                 Value         Note
-   ===================================  ============  ====================================
-   band height                          50.76 um      first estimate, congested (runs/)
-   spine and centre gap                 11.88 um      limit 12 um
-   gap between slices of one engine     2.02 um       limit 12 um
-   east and west margins                0.91 um
+   ===================================  ============  ======================================
+   band height                          64 um least   a 50.76 um band overflowed at the
+                                                      first global route (run anteater_ime
+                                                      place 1)
+   spine and centre gap, drawn          11.9 um       limit 12 um
+   gap between slices of one engine     2.0 um        limit 12 um
    south-edge signals                   338           refill 142, mb 130, res 66
    spine tracks on M3, M5 and M7        762           330 + 247 + 185 in 11.88 um
    slice ports facing the band          8 x 702
-   ===================================  ============  ====================================
+   ===================================  ============  ======================================
 
 The south-edge pins and ``rst_n`` lie in the spine in the order of the pin
 order file that the project keeps, west to east, on M3, M5 and M7 in turn.
@@ -645,3 +652,114 @@ own. Each slice's total power, SRAM estimates included, is taken from the
 routed slice under the sustained workload and applied to all eight slice
 instances. The top's analysis fails if that figure is missing, because the
 top's own 40,000 cells would otherwise pass the limit alone.
+
+9. As-built floorplan and clocking
+==================================
+
+The figures of this section are those of make signoff 4. The floorplan comes
+from flow/floorplan_anteater_ime.tcl, its floorplan report and the routed
+top database, and the clock arrivals from the sign-off runs ``anteater_ime
+signoff 3`` and ``ime_slice signoff 4`` (their reruns on the same build).
+
+9.1 Outline
+-----------
+
+The outline is four units wide and three high. The unit is the larger of a
+quarter of the row width and a third of the height of two slice rows and the
+band, rounded up to a multiple of 0.54 um, which keeps both sides on the site
+and track grids. The height then wins, so the band takes the height left by
+the rounding and the east and west margins take the width. The derivation and
+the measured outline are given below.
+
+.. table:: Top outline, as built
+
+   ===============================  ==========================  ====================================
+   Item                             Value, um                   Derivation
+   ===============================  ==========================  ====================================
+   slice die                        103.248 x 128.790           slice abstract
+   row width                        429.972                     4 x 103.248 + 2 x 2.0 + 11.9 + 2 x
+                                                                0.54
+   two rows and the band            322.660                     2 x 128.790 + 64.0 + 2 x 0.54
+   unit                             108.000                     322.660 / 3 = 107.553, rounded up
+   die                              432.000 x 324.000           4 and 3 units, 139,968 um2
+   core                             430.920 x 322.920           0.54 um inside the die
+   band                             65.340, y 129.330 to        324.0 - 2 x 128.790 - 2 x 0.54
+                                    194.670
+   spine, both rows                 11.880, x 210.096 to        between ``u_slice_a1`` and
+                                    221.976                     ``u_slice_b1``, ``u_slice_a3`` and
+                                                                ``u_slice_b3``
+   gap between slices of an engine  2.016                       routed database
+   west margin                      1.584                       die edge to ``u_slice_a0``
+   east margin                      1.512                       ``u_slice_b0`` to die edge
+   ===============================  ==========================  ====================================
+
+The slices are placed on the M5 track grid, which moves them by less than
+0.05 um from the drawn positions. The spine is therefore 11.88 um wide, where 11.9 um
+is drawn, and the gaps 2.016 um, where 2.0 um is drawn.
+
+9.2 Slice placement
+-------------------
+
+The slices are placed as below. Coordinates are those of each slice's lower
+left corner on the die.
+
+.. table:: Slice placement, as built
+
+   ==============  ======  =====  ===========  ==================  ==========
+   Instance        Engine  Row    Orientation  x, y um             Pins face
+   ==============  ======  =====  ===========  ==================  ==========
+   ``u_slice_a0``  A       north  MX           1.584, 194.670      south
+   ``u_slice_a1``  A       north  MX           106.848, 194.670    south
+   ``u_slice_b1``  B       north  R180         221.976, 194.670    south
+   ``u_slice_b0``  B       north  R180         327.240, 194.670    south
+   ``u_slice_a2``  A       south  R0           1.584, 0.540        north
+   ``u_slice_a3``  A       south  R0           106.848, 0.540      north
+   ``u_slice_b3``  B       south  MY           221.976, 0.540      north
+   ``u_slice_b2``  B       south  MY           327.240, 0.540      north
+   ==============  ======  =====  ===========  ==================  ==========
+
+Engine A's slices end at x = 210.096 um and engine B's begin at
+x = 221.976 um, so the two engines lie in separate halves with the spine
+between them.
+
+9.3 Clock latencies and skew
+----------------------------
+
+``clk`` feeds two trees from its port: one to the top's own registers, and
+one to the eight slice clock pins, which is a trunk of repeaters, a buffer for
+each half of the die and one for each slice. Each slice then has its own tree. ``axi_clk`` feeds the
+92 registers of the AXI domain. The arrivals at the registers, in the
+functional mode, are given below. The top's figures are from sign-off's
+timing logs, and the slice pins' from an OpenROAD session that read
+sign-off's database, SPEF and functional SDC of the same run and gave the same
+mean arrivals at the top's registers (491.0 and 645.9 ps at SS).
+
+.. table:: Clock arrival, as built
+
+   ==============================  ======  ========  =======  ========  =======
+   Endpoints                       Corner  Earliest  Mean ps  Latest    Spread
+   ==============================  ======  ========  =======  ========  =======
+   top registers on ``clk``,       SS      456.9     491.0    518.8     61.9
+   9,972                           TT      343.8     369.7    396.3     52.5
+                                   FF      281.5     302.1    333.1     51.6
+   top registers on ``axi_clk``,   SS      643.3     645.9    649.6     6.3
+   92                              TT      454.6     457.1    460.4     5.8
+                                   FF      350.4     353.0    356.1     5.6
+   slice ``clk`` pins, 8           SS      378.3     390.4    397.8     19.5
+                                   TT      293.2     304.8    312.0     18.8
+                                   FF      244.1     254.9    261.5     17.4
+   slice registers from the        SS      264.1     297.5    342.0     77.9
+   slice's ``clk`` pin, 3,901      TT      189.0     215.7    256.0     67.0
+                                   FF      146.5     170.4    208.3     61.8
+   ==============================  ======  ========  =======  ========  =======
+
+At SS the registers on port paths lie within 34.1 ps of the mean for ``clk``
+and 3.7 ps for ``axi_clk`` in the top, and within 24.2 ps in the slice. The
+worst clock-pin slew at TT is 159.2 ps in the top, on the gated tree of the
+refill unit, and 48.7 ps in the slice.
+
+On the routed design the slices' registers arrive about 197 ps after the mean
+of the top's ``clk`` registers at SS (390.4 + 297.5 against 491.0 ps), and
+``axi_clk`` arrives 154.9 ps after them. Both offsets are timed by sign-off,
+which sees the slices through their timing models. The flat run measures a
+mean ``clk`` arrival of 631.6 ps over all registers (run own checks 4).

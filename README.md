@@ -175,6 +175,7 @@ which is the project's sign-off. The ASAP7 platform is used where it lies
 | `make check-final-LEVEL` | floorplan, pin, scan and utilization targets on the routed database |
 | `make scan` | scan shift through every chain of the routed slice and the flat top |
 | `make flat-timing` | setup and hold of the top and its eight slices flat in OpenSTA, both modes at SS and FF, from the routed netlists and SPEF |
-| `make read-latency` | read latency per bank and engine from the synthesized netlists |
+| `make read-latency` | read latency per bank and engine from the synthesized and the routed netlists |
+| `make pin-table` | the routed top's south pins against `constraints/anteater_ime_south.pins`, written to `doc/south_pins.rst` |
 | `make fourstate` | four-state Icarus simulation: no control output unknown after reset |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
