@@ -62,9 +62,9 @@ database of make signoff 4.
    east       0
    =========  =====  ==========  =====================  ==========================================
 
-Coordinates are in um from the south-west corner of the die. The south pins
-lie inside the spine between ``u_slice_a3`` and ``u_slice_b3``, and the west
-pins lie within the band's height.
+Coordinates are those of the pin centres, in um from the south-west corner of
+the die. The south pins lie inside the spine between ``u_slice_a3`` and
+``u_slice_b3``, and the west pins lie within the band's height.
 
 2.2 South edge
 --------------
@@ -218,8 +218,8 @@ every chain of both levels passed in ``make scan`` (own checks 4).
 5.1 Grid
 --------
 
-The block has one supply, VDD and VSS, at 0.70 V at TT and 0.63 V at SS. The grid of each
-level is given below.
+The block has one supply, VDD and VSS, at 0.70 V at TT and 0.63 V at SS. The
+grid of each level is given below.
 
 .. table:: Power grid
 
@@ -304,9 +304,9 @@ listed below.
    TT, FF           session, from an SDC without input drivers
    Verilog          the routed netlist
    SPEF             sign-off's extraction of the routed level
-   SDC, per mode    sign-off's constraints with every budget written as a
-                    plain value, read back on the routed netlist and SPEF,
-                    where they must give sign-off's slack
+   SDC, per mode    the level's constraints of the mode with every budget
+                    written as a plain value, read back on the routed netlist
+                    and SPEF, where they must give sign-off's slack
    ===============  ============================================================
 
 Each Liberty corner is written in a session of its own, because with several

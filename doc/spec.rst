@@ -730,7 +730,7 @@ one to the eight slice clock pins, which is a trunk of repeaters, a buffer for
 each half of the die and one for each slice. Each slice then has its own tree. ``axi_clk`` feeds the
 92 registers of the AXI domain. The arrivals at the registers, in the
 functional mode, are given below. The top's figures are from sign-off's
-timing logs, and the slice pins' from an OpenROAD session that read
+timing logs, and the slice pins' from run clock arrival 1, which read
 sign-off's database, SPEF and functional SDC of the same run and gave the same
 mean arrivals at the top's registers (491.0 and 645.9 ps at SS).
 
@@ -761,5 +761,7 @@ refill unit, and 48.7 ps in the slice.
 On the routed design the slices' registers arrive about 197 ps after the mean
 of the top's ``clk`` registers at SS (390.4 + 297.5 against 491.0 ps), and
 ``axi_clk`` arrives 154.9 ps after them. Both offsets are timed by sign-off,
-which sees the slices through their timing models. The flat run measures a
+which sees the slices through their timing models. Paths from the slices into
+the top lose the first offset at setup, and the top's worst setup path is one
+of them. The flat run measures a
 mean ``clk`` arrival of 631.6 ps over all registers (run own checks 4).
