@@ -58,12 +58,11 @@ class Cell:
         self.data_pins  = set()
         self.read_pins  = set()
         self.read_from  = set()
-        self.next_state = None
         self.functions  = {}
 
 
+# Liberty Boolean expression at the given values
 def evaluate(expression, values):
-    """Liberty Boolean expression with the variables in values"""
     tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'*&|+^()]", expression)
     position = 0
 
@@ -162,7 +161,6 @@ def read_liberty(path, cells):
             if name == "direction" and pin and len(group_stack) == 3:
                 (cell.inputs if value == "input" else cell.outputs if value == "output" else set()).add(pin)
             elif name == "next_state" and group_stack[-1:] == ["ff"]:
-                cell.next_state = value
                 cell.data_pins = functional_inputs(value, cell.name)
             elif name == "function" and pin and len(group_stack) == 3:
                 cell.functions[pin] = value
@@ -368,7 +366,8 @@ class Graph:
                 for bit in connections.get(pin, []):
                     self.drivers[bit] = (cell, pin, connections)
             if cell.kind == "register" and SCAN_ENABLE_PIN in connections:
-                self.scan_enables.append((instance, connections[SCAN_ENABLE_PIN][0]))
+                enable = connections[SCAN_ENABLE_PIN]
+                self.scan_enables.append((instance, enable[0] if enable else None))
 
             if cell.kind == "logic":
                 sources = [bit for pin in cell.inputs for bit in connections.get(pin, [])]
@@ -412,8 +411,8 @@ class Graph:
         self.backward[target].append((source, weight, stage))
 
 
+# Register scan enables from scan_en through buffers, or tied low
 def check_scan_enable(graph):
-    """Every register's scan enable is the scan_en port behind buffers, or tied low"""
     module = graph.module
     if module.ports.get(SCAN_ENABLE_PORT) != "input":
         raise CheckError(f"{module.name}: no {SCAN_ENABLE_PORT} input")
