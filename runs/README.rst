@@ -74,7 +74,7 @@ typical-only timing view are estimates.
    ime_slice signoff 4     30dbb76  GDS        +5.2    0       +7.6     n/a       0       13,131 core   make_signoff_4.rst
    anteater_ime signoff 3  30dbb76  GDS        -43.3   n/a     -10.4    n/a       0       139,153 core  make_signoff_4.rst
    own checks 4            30dbb76  GDS        -152.3  n/a     -20.1    n/a       n/a     n/a           make_signoff_4.rst
-   read latency 2          db235fd  GDS        n/a     n/a     n/a      n/a       n/a     n/a           read_latency_2.rst
+   read latency 2          07bc609  GDS        n/a     n/a     n/a      n/a       n/a     n/a           read_latency_2.rst
    clock arrival 1         30dbb76  GDS        n/a     n/a     n/a      n/a       n/a     n/a           clock_arrival_1.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 

@@ -9,8 +9,9 @@ Read latency 2
 the routed ones (``6_final.v`` of both levels), and writes one report for
 each (``read_latency_synth.txt`` and ``read_latency_final.txt`` in
 build/anteater_ime/reports). The target fails if either report fails, and it
-writes both in any case. The run was made at commit ``db235fd`` on copies of
-the netlists of make signoff 4 and took 30 s.
+writes both in any case. The run was made at commit ``07bc609`` on copies of
+the netlists of make signoff 4 and took 31 s. It gave the same reports as the
+first run of the target at ``db235fd``, where the bad inputs below were run.
 
 The first walk of the routed netlists stopped at once::
 
