@@ -24,7 +24,7 @@ clocks::
 
 The mean arrivals agree with sign-off's ``clock_arrival_clk_func_SS_ns``
 (0.49104) and ``clock_arrival_axi_clk_func_SS_ns`` (0.64587), so the session
-timed the design as sign-off did. The session printed the helper's value
+timed the design as sign-off did. The session printed ``mean_clock_arrival``
 multiplied by 1,000, so the mean lines are in fs, and the table gives ps.
 
 .. table:: Arrival at the slice clk pins, ps
