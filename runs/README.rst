@@ -76,5 +76,6 @@ typical-only timing view are estimates.
    own checks 4            30dbb76  GDS        -152.3  n/a     -20.1    n/a       n/a     n/a           make_signoff_4.rst
    read latency 2          07bc609  GDS        n/a     n/a     n/a      n/a       n/a     n/a           read_latency_2.rst
    clock arrival 1         30dbb76  GDS        n/a     n/a     n/a      n/a       n/a     n/a           clock_arrival_1.rst
+   pin table 1             5151f7c  GDS        n/a     n/a     n/a      n/a       n/a     n/a           pin_table_1.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 
