@@ -312,9 +312,15 @@ gate-%: build/%/4_place.odb
 # Project's own reports
 # ----------------------------------------------------------------------------
 .PHONY: read-latency fourstate scan flat-timing
-read-latency: build/anteater_ime/1_synth.v build/ime_slice/1_synth.v flow/read_latency.py
+# Both reports are written even when the first one fails.
+read-latency: build/anteater_ime/1_synth.v build/ime_slice/1_synth.v \
+        build/anteater_ime/6_final.v build/ime_slice/6_final.v flow/read_latency.py
+	@status=0; \
 	$(PYTHON) flow/read_latency.py --top build/anteater_ime/1_synth.v --slice build/ime_slice/1_synth.v \
-	    --report build/anteater_ime/reports/read_latency.txt
+	    --report build/anteater_ime/reports/read_latency_synth.txt || status=1; \
+	$(PYTHON) flow/read_latency.py --top build/anteater_ime/6_final.v --slice build/ime_slice/6_final.v \
+	    --report build/anteater_ime/reports/read_latency_final.txt || status=1; \
+	exit $$status
 
 # Four-state simulation in Icarus: no control output unknown after reset
 fourstate:
@@ -330,6 +336,15 @@ flat-timing: build/ime_slice/6_final.v build/ime_slice/6_final.spef \
         build/anteater_ime/6_final.v build/anteater_ime/6_final.spef
 	SPEF_ime_slice=build/ime_slice/6_final.spef SPEF_anteater_ime=build/anteater_ime/6_final.spef \
 	    flow/flat_timing.sh
+
+# ----------------------------------------------------------------------------
+# South pin table
+# ----------------------------------------------------------------------------
+# The table is written into doc/ only when the routed order matches the file.
+.PHONY: pin-table
+pin-table: build/anteater_ime/6_final.odb constraints/anteater_ime_south.pins flow/pin_table.tcl
+	DATABASE=build/anteater_ime/6_final.odb PIN_ORDER=constraints/anteater_ime_south.pins TABLE=doc/south_pins.rst \
+	    $(OPENROAD) -no_splash -exit flow/pin_table.tcl
 
 # ----------------------------------------------------------------------------
 # Sign-off
