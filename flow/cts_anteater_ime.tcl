@@ -18,8 +18,11 @@ proc gate_registers {net} {
         }
         set inst [$iterm getInst]
         if {[regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]} {
+            # The tree's dummy loads drive nothing.
             set output [[$inst findITerm Y] getNet]
-            lappend pins {*}[gate_registers $output]
+            if {$output ne "NULL"} {
+                lappend pins {*}[gate_registers $output]
+            }
         } else {
             lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         }

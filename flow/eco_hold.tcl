@@ -40,10 +40,19 @@ set touched {}
 set added   0
 global_route -start_incremental
 for {set pass 0} {$pass < 3} {incr pass} {
-    set endpoints {}
+    # The endpoints are all named before any other query, which would update
+    # the timing under the paths and leave them dangling (a crash).
+    set names {}
     foreach path [find_timing_paths -path_delay min -group_path_count 5000 \
                       -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-        set pin [get_property $path endpoint]
+        lappend names [get_full_name [get_property $path endpoint]]
+    }
+    set endpoints {}
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports $name]
+        }
         if {[get_property $pin slack_max] > $eco_delay_setup_room} {
             lappend endpoints $pin
         }

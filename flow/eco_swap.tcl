@@ -65,6 +65,19 @@ proc sibling {master flavour} {
     return $other
 }
 
+# Cells that drive a clock net keep their flavour, since a faster clock branch
+# shifts every register behind it against the rest (make signoff 4).
+set clock_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set clock_cells [[$iterm getInst] getName] 1
+            }
+        }
+    }
+}
+
 # Pins that the routed slice left within a few ps of the 320 ps slew limit
 # read over it at sign-off (33 at FF in run ime_slice signoff 3). Their
 # drivers take the fastest flavour where hold allows.
@@ -79,7 +92,7 @@ foreach pin [get_pins -filter "direction == input" *] {
                         -filter "direction == output"] {
         set dinst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
         set dmaster [$dinst getMaster]
-        if {[dict exists $slew_swapped [$dinst getName]]} {
+        if {[dict exists $slew_swapped [$dinst getName]] || [dict exists $clock_cells [$dinst getName]]} {
             continue
         }
         if {[$dmaster isBlock] || [flavour_of $dmaster] eq "SL" ||
@@ -129,7 +142,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
         }
         set inst   [sta::sta_to_db_inst $cell]
         set master [$inst getMaster]
-        if {[dict exists $chosen [$inst getName]] || [$master isBlock] ||
+        if {[dict exists $chosen [$inst getName]] || [dict exists $clock_cells [$inst getName]] ||
+            [$master isBlock] ||
             [regexp {ICG|DHL|DLL} [$master getName]]} {
             continue
         }
@@ -186,6 +200,9 @@ foreach inst [$block getInsts] {
 # footprint (HB2xp67 to BUFx2 in the first top run). Hold cells are kept, and
 # any other change of family is undone, since its pins need not lie alike.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ HB*"]
+foreach name [dict keys $clock_cells] {
+    [$block findInst $name] setDoNotTouch 1
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_last_gasp
 

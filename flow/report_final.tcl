@@ -8,7 +8,10 @@ source flow/platform.tcl
 
 read_db $build_dir/6_final.odb
 prepare_design
-read_spef $build_dir/6_final.spef
+# The one extraction serves both corners, read for each as sign-off does.
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
@@ -42,6 +45,61 @@ foreach clock [all_clocks] {
             [mean_clock_arrival $name $corner]]
     }
 }
+# ----------------------------------------------------------------------------
+# Clock arrival
+# ----------------------------------------------------------------------------
+# Registers' clock arrivals as the port budgets measure them (midway between
+# early and late), the spread at the registers that meet a port, and the
+# arrival at every hardened block's clock pin.
+set port_registers {}
+foreach pin [concat [all_fanout -from [all_inputs] -endpoints_only -flat] \
+                    [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst ne ""} {
+        dict set port_registers [get_full_name $inst] 1
+    }
+}
+set latency [open $report_dir/final_clock_arrival.txt w]
+puts $latency [format "%-10s %-6s %-14s %6s %8s %8s %8s" clock corner group count mean min max]
+foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    foreach corner {SS FF} {
+        set all {}
+        set ports {}
+        dict for {pin corners} $pins {
+            if {![dict exists $corners $corner]} {
+                continue
+            }
+            set time [sta::time_sta_ui [dict get $corners $corner]]
+            lappend all $time
+            if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+                lappend ports $time
+            }
+        }
+        foreach {group times} [list registers $all "port registers" $ports] {
+            if {[llength $times] == 0} {
+                continue
+            }
+            puts $latency [format "%-10s %-6s %-14s %6d %8.1f %8.1f %8.1f" $name $corner $group \
+                [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+                [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        }
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] || [$inst findITerm clk] eq "NULL" ||
+                [string match fakeram* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set vertex  [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+            set arrival [::clock_arrival::at_vertex $vertex rise 1]
+            if {[dict exists $arrival $name $corner]} {
+                puts $latency [format "%-10s %-6s %-14s %6d %8.1f" $name $corner [$inst getName] 1 \
+                    [sta::time_sta_ui [dict get $arrival $name $corner]]]
+            }
+        }
+    }
+}
+close $latency
+
 set electrical 0
 set channel [open $report_dir/final_electrical.rpt]
 foreach line [split [read $channel] \n] {
