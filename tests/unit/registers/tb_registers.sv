@@ -245,9 +245,17 @@ module tb_registers;
     end
   end
 
-  // Readies are low in either reset and valids are low in the AXI reset
+  // Readies are low in the AXI reset and from the axi_clk edge that samples
+  // rst_n low to the edge that samples it high. Valids are low in the AXI
+  // reset.
+  logic core_reset_sampled = 1'b1;
+
+  always @(posedge axi_clk) begin
+    core_reset_sampled <= !rst_n;
+  end
+
   always @(negedge clk) begin
-    if ((!rst_n || !axi_rst_n) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+    if ((core_reset_sampled || !axi_rst_n) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
       fail("AXI ready high during a reset");
     end
     if (!axi_rst_n && (s_axi_bvalid || s_axi_rvalid)) begin
@@ -447,10 +455,14 @@ module tb_registers;
     rst_n     = 1'b1;
     edge_mark = axi_edge;
 
-    // Access in the first cycle after both resets end
+    // Access in the first cycle after both resets end, which is one axi_clk
+    // period after the edge that samples rst_n high
+    @(posedge axi_clk);
+    if (s_axi_awready || s_axi_wready || s_axi_arready) fail("AXI ready high at the edge that samples rst_n high");
     @(posedge axi_clk);
     if (!(s_axi_awready && s_axi_wready && s_axi_arready)) fail("no access in the first cycle after reset");
     #1;
+    if (aw_edge != edge_mark + 1) fail("write not accepted in the first AXI cycle after reset");
     s_axi_awvalid = 1'b0;
     s_axi_wvalid  = 1'b0;
     s_axi_arvalid = 1'b0;
@@ -628,6 +640,8 @@ module tb_registers;
         @(posedge clk);
         #1;
         rst_n = 1'b0;
+        @(posedge axi_clk);
+        #1;
         s_axi_awvalid = 1'b1;
         s_axi_awaddr  = COMMAND;
         s_axi_wvalid  = 1'b1;
@@ -638,7 +652,7 @@ module tb_registers;
         flushes = flush_count;
         do @(posedge axi_clk); while (!(s_axi_awvalid && s_axi_awready));
         #1;
-        if (aw_edge != edge_mark) fail("write not accepted in the first AXI cycle after rst_n");
+        if (aw_edge != edge_mark + 1) fail("write not accepted in the first AXI cycle after rst_n");
         s_axi_awvalid = 1'b0;
         s_axi_wvalid  = 1'b0;
       end
@@ -651,6 +665,29 @@ module tb_registers;
     read_expect(MACROBLOCK_COUNT, 32'h0);
     read_expect(CONTROL, 32'h1);
     expect_equal("search_enable after rst_n", 32'(search_enable), 1);
+
+    // A request presented as rst_n falls is taken at the edge that samples
+    // the reset, and its strobe meets the reset
+    flushes = flush_count;
+    @(posedge clk);
+    #1;
+    rst_n         = 1'b0;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = COMMAND;
+    s_axi_wvalid  = 1'b1;
+    s_axi_wdata   = 32'h1;
+    edge_mark     = axi_edge;
+    @(posedge axi_clk);
+    if (!(s_axi_awready && s_axi_wready)) fail("AXI ready low before the edge that samples rst_n low");
+    #1;
+    if (aw_edge != edge_mark || w_edge != edge_mark) fail("write not taken at the edge that samples rst_n low");
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    take_response(response, 0);
+    expect_equal("write taken as rst_n falls", 32'(response), 32'h2);
+    rst_n = 1'b1;
+    core_cycles(4);
+    expect_equal("flushes", flush_count, flushes);
 
     // A request that meets rst_n is lost and answered with SLVERR
     flushes = flush_count;
