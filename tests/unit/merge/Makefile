@@ -2,12 +2,15 @@
 # Makefile : merge, comparator and result queue unit tests
 # ============================================================================
 
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 ROOT   := ../../..
 BUILD  := $(ROOT)/build/unit/merge
 GATE   := $(ROOT)/rtl/ime_clock_gate.sv
 MODELS := $(ROOT)/tests/unit/slice/ICGx1_ASAP7_75t_R.v
 RTL    := $(ROOT)/rtl/ime_pkg.sv $(GATE) $(MODELS)
-FLAGS  := --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style
+FLAGS  := --binary --timing --quiet-build -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: test merge queue
 test: merge queue

@@ -2,17 +2,23 @@
 # Makefile : top-level smoke simulation
 # ============================================================================
 
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 ROOT     := ../../..
 BUILD    := $(ROOT)/build/unit/top
 PLATFORM := $(FLOW_HOME)/platforms/asap7/verilog
 RTL      := $(ROOT)/rtl/ime_pkg.sv $(filter-out $(ROOT)/rtl/ime_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
 MACROS   := $(PLATFORM)/fakeram_256x128.v $(PLATFORM)/fakeram7_256x32.v
-MODELS   := $(wildcard $(ROOT)/tests/unit/slice/ICGx1_ASAP7_75t_R.v)
+MODELS   := $(ROOT)/tests/unit/slice/ICGx1_ASAP7_75t_R.v
 
-.PHONY: test
-test:
+.PHONY: test top
+test: top
+
+top:
 	mkdir -p $(BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --quiet-build --timescale 1ns/1ps -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module smoke_tb --Mdir $(BUILD) -o smoke_tb \
 	  $(RTL) $(MACROS) $(MODELS) smoke_tb.sv
-	$(BUILD)/smoke_tb
+	$(BUILD)/smoke_tb | tee $(BUILD)/smoke_tb.log
+	grep -q "^PASS" $(BUILD)/smoke_tb.log
