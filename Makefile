@@ -281,6 +281,34 @@ clean-%:
 	rm -rf build/$*
 
 # ----------------------------------------------------------------------------
+# Unit tests
+# ----------------------------------------------------------------------------
+# Every test runs even when an earlier one fails, and the target fails if any
+# did.
+unit_tests := merge queue refill registers ecc slice top
+
+unit_folder_merge     := merge
+unit_folder_queue     := merge
+unit_folder_refill    := refill
+unit_folder_registers := registers
+unit_folder_ecc       := slice
+unit_folder_slice     := slice
+unit_folder_top       := top
+
+run_unit_tests = failed=""; \
+    for test in $(1); do \
+        $(MAKE) --no-print-directory unit-$$test || failed="$$failed $$test"; \
+    done; \
+    if [ -n "$$failed" ]; then echo "unit tests failed:$$failed"; exit 1; fi
+
+.PHONY: unit $(addprefix unit-,$(unit_tests))
+unit:
+	+@$(call run_unit_tests,$(unit_tests))
+
+$(addprefix unit-,$(unit_tests)): unit-%:
+	$(MAKE) -C tests/unit/$(unit_folder_$*) $*
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Three independent jobs run side by side: the function checks of sign-off on
