@@ -284,8 +284,10 @@ clean-%:
 # Unit tests
 # ----------------------------------------------------------------------------
 # Every test runs even when an earlier one fails, and the target fails if any
-# did.
-unit_tests := merge queue refill registers ecc slice top
+# did. CI runs all but the top's smoke test, the longest, because CI's
+# function job already simulates the whole top in sign-off's bench.
+unit_tests    := merge queue refill registers ecc slice top
+unit_tests_ci := merge queue refill registers ecc slice
 
 unit_folder_merge     := merge
 unit_folder_queue     := merge
@@ -311,12 +313,12 @@ $(addprefix unit-,$(unit_tests)): unit-%:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Three independent jobs run side by side: the function checks of sign-off on
-# the RTL, the slice through placement with its gates, and the top's early
-# sign-off on its synthesized netlist.
-.PHONY: ci ci-function ci-slice ci-top gate-%
+# Four independent jobs run side by side: the function checks of sign-off on
+# the RTL, the slice through placement with its gates, the top's early
+# sign-off on its synthesized netlist, and the unit tests.
+.PHONY: ci ci-function ci-slice ci-top ci-unit gate-%
 ci:
-	$(MAKE) -j3 --output-sync=target ci-function ci-slice ci-top
+	$(MAKE) -j4 --output-sync=target ci-function ci-slice ci-top ci-unit
 
 ci-function:
 	$(SIGNOFF) run signoff/anteater_ime.toml --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -327,6 +329,9 @@ ci-slice: build/ime_slice/4_place.odb
 
 ci-top: build/anteater_ime/1_synth.v
 	$(SIGNOFF) run signoff/anteater_ime.toml --early build/anteater_ime/1_synth.v
+
+ci-unit:
+	+@$(call run_unit_tests,$(unit_tests_ci))
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # unconnected supplies on the placed database.
