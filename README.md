@@ -119,13 +119,13 @@ Open:
   so a slice driven by another top would show them at `lane_sum`.
 - Five slice mutants survive (runs/mutants_2.rst). Four clock-gate enable
   faults of the lane change `lane_sum` only under slice inputs that the top
-  never drives. The slice unit test `tests/unit/slice` catches them, but no
-  sign-off check runs it. The fifth inverts `reset_n` in the read-data gate
-  and changes only values that no specification defines.
-- Unit tests are run by no make target, CI job or sign-off check. The slice
-  test had failed 277 of 1,912 checks since the slice registered `rst_n`
-  (repaired in `8649537`), and `tests/unit` `tb_registers` stops at its time
-  limit after "no access in the first cycle after reset" (a listed miss).
+  never drives. The slice unit test `tests/unit/slice` catches them, and CI
+  runs it, but no sign-off check does. The fifth inverts `reset_n` in the
+  read-data gate and changes only values that no specification defines.
+- Unit tests run in `make unit`, and all but the top's smoke test in CI
+  (runs/unit_tests_1.rst), but in no sign-off check. `tb_registers` had
+  stopped at its time limit since the AXI readies began to follow a sampled
+  `rst_n`, and it now follows that rule and passes.
 - Bench weaknesses: a status bit that rises a few cycles late but before
   its result leaves passes; an injection replaced before it acts keeps its
   bits allowed until the next reset; a flush has no cycle deadline for
@@ -167,7 +167,8 @@ which is the project's sign-off. The ASAP7 platform is used where it lies
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off `lock`, `design`, `bench`, `coverage` and `mutants` on the top; the slice through placement with the placed-database gate, the floorplan check and early sign-off; the top's early sign-off on its synthesized netlist |
+| `make ci` | the test command: sign-off `lock`, `design`, `bench`, `coverage` and `mutants` on the top; the slice through placement with the placed-database gate, the floorplan check and early sign-off; the top's early sign-off on its synthesized netlist; every unit test but the top's smoke test |
+| `make unit` | the seven unit tests under `tests/unit`, each needing its PASS line; fails if any fails |
 | `make placed` | both levels through placement, with reports under `build/LEVEL/reports` |
 | `make routed` | both levels to GDS (`build/LEVEL/6_final.gds`) with the final reports and pictures |
 | `make abstract` | the routed slice's LEF and Liberty views (SS, TT, FF, each in its own session), beside its netlist `6_final.v` and SPEF `6_final.spef` |
