@@ -97,9 +97,10 @@ The register test also failed on three other copies: readies gated by
 ``rst_n`` directly, ``core_in_reset`` stuck at 0, and ``arready`` without the
 core reset. Each reported ``AXI ready high during a reset``.
 
-The seven tests took 158 s and 203 s in all. On a copy whose result queue
-ignores ``res_ready``, ``make unit`` ran all seven in 186 s and ended with
-``unit tests failed: queue`` and status 2. ``make ci-unit`` passed in 113 s
+The seven tests took 158 s and 203 s in all, and ``make unit`` itself passed
+in 186 s on commit ``db1df10``, whose tests are those of ``197324e``. On a
+copy whose result queue ignores ``res_ready``, ``make unit`` ran all seven in
+186 s and ended with ``unit tests failed: queue`` and status 2. ``make ci-unit`` passed in 113 s
 and 115 s, and on a copy whose write response is stuck at OKAY it ended with
 ``unit tests failed: registers`` and status 2.
 
