@@ -77,5 +77,6 @@ typical-only timing view are estimates.
    read latency 2          07bc609  GDS        n/a     n/a     n/a      n/a       n/a     n/a           read_latency_2.rst
    clock arrival 1         30dbb76  GDS        n/a     n/a     n/a      n/a       n/a     n/a           clock_arrival_1.rst
    pin table 1             5151f7c  GDS        n/a     n/a     n/a      n/a       n/a     n/a           pin_table_1.rst
+   unit tests 1            197324e  RTL        n/a     n/a     n/a      n/a       n/a     n/a           unit_tests_1.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 
