@@ -74,15 +74,17 @@ foreach {gate_name lateness} $late_gates {
 # Repair counts the launch clock into a path, and after the tree of make
 # signoff 4 it sped up the register branch (two HB4xp67 to BUFx4 in SLVT)
 # to mend clock-gate enables, which left the slices' registers 190 ps behind
-# the top's. Every cell that drives a clock net is held.
+# the top's. Every buffer and delay cell that drives a clock net is held. The
+# clock gates stay free, since repair buffers their enables.
 set held 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set_dont_touch [get_cells [[$iterm getInst] getName]]
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![string match ICG* [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
             incr held
         }
     }

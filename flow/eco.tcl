@@ -18,7 +18,13 @@ set_routing_layers \
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
-read_spef $build_dir/5_route.spef
+# A SPEF read once, without a corner, left the FF corner with less wire
+# capacitance than the file gives (19.1 against 25.2 fF on the slice's worst
+# slew net), so FF slews read 34 ps low (runs/extraction_correlation_1.rst).
+# It is read for each corner.
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
 
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -184,7 +190,9 @@ write_db $build_dir/5_eco_routed.odb
 # 6,185 nets in a trial, so every wire is routed again.
 extract_layout
 write_spef $build_dir/5_eco.spef
-read_spef $build_dir/5_eco.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_eco.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 

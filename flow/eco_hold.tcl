@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_hold.tcl : hold delay cells on the routed top, routed incrementally
+# eco_hold.tcl : slew and hold repair on the routed top, routed in part
 # ============================================================================
 
 source flow/settings_$::env(LEVEL).tcl
@@ -20,7 +20,9 @@ set_routing_layers \
 define_process_corner -ext_model_index 0 X
 extract_layout
 write_spef $build_dir/5_eco_hold.spef
-read_spef $build_dir/5_eco_hold.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_eco_hold.spef
+}
 
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -29,16 +31,30 @@ set_false_path -from [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
 
+set block  [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Slews
+# ----------------------------------------------------------------------------
+# The setup repair at global route removed buffers that its slew repair had
+# set, and the routed wires carry 14 to 72% more capacitance than the
+# estimate, so 36 pins of the routed top broke the 320 ps limit at SS (make
+# signoff 4). The repair runs again here on the extracted wires.
+repair_design -slew_margin $eco_slew_margin -cap_margin 5
+
 # ----------------------------------------------------------------------------
 # Delay cells
 # ----------------------------------------------------------------------------
 # Every endpoint within the hold margin whose setup has room gets a delay cell
 # beside its pin. The new nets have no wires yet, which shortens their delay,
 # so a pin that one cell does not mend gets another, up to three.
-set block   [ord::get_db_block]
 set touched {}
 set added   0
-global_route -start_incremental
 for {set pass 0} {$pass < 3} {incr pass} {
     # The endpoints are all named before any other query, which would update
     # the timing under the paths and leave them dangling (a crash).
@@ -76,20 +92,32 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
 }
 report_worst_slack -min
-puts "eco_hold: $added delay cells"
 
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
-# Only the delay cells may move, and every net of a cell that moved is routed
+# Only new and resized cells may move, and every net on such a cell is routed
 # again.
-set locked {}
+set locked  {}
+set changed 0
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched [$net getName]
+        }
     }
 }
+puts "eco_hold: $added delay cells, $changed cells added or resized in all"
 detailed_placement -max_displacement $legalize_displacement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -108,11 +136,33 @@ global_connect
 # ----------------------------------------------------------------------------
 # Incremental detailed route
 # ----------------------------------------------------------------------------
-detailed_route \
-    -output_drc           $build_dir/reports/eco_hold_drc.rpt \
-    -droute_end_iter      $route_iterations \
-    -drc_report_iter_step 10 \
-    -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched, beside a new cell. That net's wires are removed too
+# and the route starts again, up to eco_route_attempts times.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc           $build_dir/reports/eco_hold_drc.rpt \
+            -droute_end_iter      $route_iterations \
+            -drc_report_iter_step 10 \
+            -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= $eco_route_attempts ||
+        ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+        error "eco_hold: detailed route stopped: $message"
+    }
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    puts "eco_hold: attempt $attempt stopped at $pin_name, wires of [$net getName] removed"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 check_antennas -report_file $build_dir/reports/eco_hold_antennas.rpt
 
 write_db $build_dir/5_eco.odb

@@ -22,7 +22,13 @@ set_routing_layers \
 # Extracted by the run that wrote the database: extracted in this session,
 # the database would lose the router's min-area patches (100,072 in run
 # anteater_ime route 3, 6 left after its swap).
-read_spef $build_dir/$eco_source.spef
+# A SPEF read once, without a corner, left the FF corner with less wire
+# capacitance than the file gives (19.1 against 25.2 fF on the slice's worst
+# slew net), so FF slews read 34 ps low (runs/extraction_correlation_1.rst).
+# It is read for each corner.
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/$eco_source.spef
+}
 
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -12,8 +12,9 @@ foreach net [[ord::get_db_block] getNets] {
         continue
     }
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set_dont_touch [get_cells [[$iterm getInst] getName]]
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![string match ICG* [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
             incr held
         }
     }

@@ -51,13 +51,19 @@ foreach clock [all_clocks] {
 # Registers' clock arrivals as the port budgets measure them (midway between
 # early and late), the spread at the registers that meet a port, and the
 # arrival at every hardened block's clock pin.
+set port_pins {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    lappend port_pins [get_full_name [get_property $path endpoint]]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend port_pins [get_full_name [get_property $path startpoint]]
+}
 set port_registers {}
-foreach pin [concat [all_fanout -from [all_inputs] -endpoints_only -flat] \
-                    [all_fanin -to [all_outputs] -startpoints_only -flat]] {
-    set inst [get_cells -quiet -of_objects $pin]
-    if {$inst ne ""} {
-        dict set port_registers [get_full_name $inst] 1
-    }
+foreach name $port_pins {
+    regsub {/[^/]+$} $name {} inst
+    dict set port_registers $inst 1
 }
 set latency [open $report_dir/final_clock_arrival.txt w]
 puts $latency [format "%-10s %-6s %-14s %6s %8s %8s %8s" clock corner group count mean min max]

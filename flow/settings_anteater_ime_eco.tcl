@@ -18,3 +18,8 @@ set eco_delay_setup_room  100.0
 set eco_source           5_route
 set eco_slew_target      300.0
 set eco_swap_setup_room  60.0
+
+# Slew repair on the routed top (eco_hold.tcl) aims this many percent under
+# the limit.
+set eco_slew_margin      10
+set eco_route_attempts   6
