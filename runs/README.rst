@@ -78,5 +78,6 @@ typical-only timing view are estimates.
    clock arrival 1         30dbb76  GDS        n/a     n/a     n/a      n/a       n/a     n/a           clock_arrival_1.rst
    pin table 1             5151f7c  GDS        n/a     n/a     n/a      n/a       n/a     n/a           pin_table_1.rst
    unit tests 1            197324e  RTL        n/a     n/a     n/a      n/a       n/a     n/a           unit_tests_1.rst
+   correlation 1           c1c50a8  GDS        n/a     n/a     n/a      n/a       n/a     n/a           extraction_correlation_1.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 
