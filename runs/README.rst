@@ -79,5 +79,7 @@ typical-only timing view are estimates.
    pin table 1             5151f7c  GDS        n/a     n/a     n/a      n/a       n/a     n/a           pin_table_1.rst
    unit tests 1            197324e  RTL        n/a     n/a     n/a      n/a       n/a     n/a           unit_tests_1.rst
    correlation 1           c1c50a8  GDS        n/a     n/a     n/a      n/a       n/a     n/a           extraction_correlation_1.rst
+   anteater_ime cts 8      ec128c4  CTS        -0.2    -0.2    +2.3     n/a       n/a     n/a           anteater_ime_cts_8.rst
+   anteater_ime grt 7      ec128c4  GRT        +0.3    0       +4.7     0         n/a     n/a           anteater_ime_cts_8.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 
