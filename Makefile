@@ -144,17 +144,21 @@ build/%/5_route.odb: build/%/route.stamp
 # route takes 1 h 45 min, swaps and then adds hold delay cells whose nets
 # alone are routed again (eco_hold.tcl).
 eco_runs_ime_slice    := flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl
-eco_runs_anteater_ime := flow/eco_swap.tcl flow/eco_apply.tcl flow/eco_hold.tcl
+eco_runs_anteater_ime := flow/eco_swap.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/eco_route.sh
+eco_inputs_ime_slice    :=
+eco_inputs_anteater_ime := flow/eco_route.tcl
 
 # The repair reads the routed slice's views: on the global-route views the
 # top's swaps left 22.9 ps of setup at sign-off where they saw 6.0 (run
 # anteater_ime eco 3).
-build/%/eco.stamp: build/%/5_route.odb $$(eco_runs_$$*) $$(final_views_$$*) constraints/%_func.sdc \
+build/%/eco.stamp: build/%/5_route.odb $$(eco_runs_$$*) $$(eco_inputs_$$*) $$(final_views_$$*) constraints/%_func.sdc \
         $$(call route_tcl,$$*) flow/settings_%_eco.tcl FORCE
 	$(stamp)
 
 build/%/5_eco.odb: build/%/eco.stamp
-	$(foreach script,$(eco_runs_$*),$(call run_openroad,$*,$(script),5_$(basename $(notdir $(script))),final) && ) true
+	$(foreach script,$(eco_runs_$*),$(if $(filter %.sh,$(script)),\
+	    LEVEL=$* BLOCK_VIEWS=final THREADS=$(threads_$*) OPENROAD=$(OPENROAD) $(script),\
+	    $(call run_openroad,$*,$(script),5_$(basename $(notdir $(script))),final)) && ) true
 
 build/%/final.stamp: build/%/5_eco.odb flow/final.tcl $$(call route_tcl,$$*) FORCE
 	$(stamp)

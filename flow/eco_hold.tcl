@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_hold.tcl : slew and hold repair on the routed top, routed in part
+# eco_hold.tcl : slew and hold repair on the routed top
 # ============================================================================
 
 source flow/settings_$::env(LEVEL).tcl
@@ -133,36 +133,5 @@ foreach name [lsort -unique $touched] {
 }
 global_connect
 
-# ----------------------------------------------------------------------------
-# Incremental detailed route
-# ----------------------------------------------------------------------------
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched, beside a new cell. That net's wires are removed too
-# and the route starts again, up to eco_route_attempts times.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc           $build_dir/reports/eco_hold_drc.rpt \
-            -droute_end_iter      $route_iterations \
-            -drc_report_iter_step 10 \
-            -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$attempt >= $eco_route_attempts ||
-        ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-        error "eco_hold: detailed route stopped: $message"
-    }
-    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-    puts "eco_hold: attempt $attempt stopped at $pin_name, wires of [$net getName] removed"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-check_antennas -report_file $build_dir/reports/eco_hold_antennas.rpt
-
-write_db $build_dir/5_eco.odb
+# The detailed route runs in sessions of its own (flow/eco_route.sh).
+write_db $build_dir/5_eco_hold.odb
