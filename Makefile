@@ -322,11 +322,12 @@ scan: build/ime_slice/6_final.v build/anteater_ime/6_final.v
 	tests/scan/run.sh
 
 # Flat timing of the top and its eight slices in OpenSTA, both modes at SS and
-# FF. ASAP7 has one extraction rule set, so both corners read the same SPEF.
-flat-timing: build/ime_slice/6_final.v build/ime_slice/6_final.spef \
-        build/anteater_ime/6_final.v build/anteater_ime/6_final.spef
-	SPEF_ime_slice=build/ime_slice/6_final.spef SPEF_anteater_ime=build/anteater_ime/6_final.spef \
-	    flow/flat_timing.sh
+# FF, on the routed netlists and parasitics that sign-off writes for each
+# level.
+flat_inputs = $(foreach level,ime_slice anteater_ime,build/signoff/$(level)/layout/final.v \
+    $(foreach corner,SS FF,build/signoff/$(level)/parasitics/$(corner).spef))
+flat-timing: $(flat_inputs)
+	FLAT_SIGNOFF=build/signoff FLAT_DIR=build/flat flow/flat_timing.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off

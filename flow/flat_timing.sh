@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export FLAT_DIR=${FLAT_DIR:-build/flat}
+export FLAT_SIGNOFF=${FLAT_SIGNOFF:-build/signoff}
 STA=${STA:-sta}
 jobs=${FLAT_JOBS:-2}
 time_limit=${FLAT_TIME_LIMIT:-1800}

@@ -13,7 +13,6 @@ proc setting {name default} {
 
 set mode      [setting FLAT_MODE func]
 set corner    [string toupper [setting FLAT_CORNER SS]]
-set source    [setting FLAT_SOURCE build]
 set flat_dir  [setting FLAT_DIR build/flat]
 set run       ${mode}_[string tolower $corner]
 set run_dir   $flat_dir/$run
@@ -55,13 +54,14 @@ figure corner $corner
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# Each level's netlist and SPEF can be named in NETLIST_<level> and
-# SPEF_<level>. A %s in a SPEF name stands for the corner in lower case.
+# Sign-off writes each level's routed netlist and its parasitics for every
+# corner.
+set signoff_dir [setting FLAT_SIGNOFF build/signoff]
+figure "sign-off folder" $signoff_dir
 set levels [concat $blocks $design]
 foreach level $levels {
-    set netlist($level) [setting NETLIST_$level $source/$level/6_final.v]
-    set spef($level)    [format [setting SPEF_$level $source/$level/6_final_%s.spef] \
-                             [string tolower $corner]]
+    set netlist($level) $signoff_dir/$level/layout/final.v
+    set spef($level)    $signoff_dir/$level/parasitics/$corner.spef
     foreach {kind file} [list netlist $netlist($level) SPEF $spef($level)] {
         figure "$level $kind" $file
         if {![file readable $file]} {
