@@ -211,9 +211,34 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # The clock trees are built, so the SDC measures its port budgets from the
-# mean clock arrival at the registers.
+# mean clock arrival at the registers. The top's sign-off times the slices as
+# macros, so that mean is over the top's own registers. sdc.tcl takes its
+# registers from sta::all_registers, so that command leaves out the slices'
+# registers while the SDC is read, and the reference register is found among
+# the top's.
 set clock_tree_built 1
+set slice_prefixes [lmap name [dict keys $block_instances] {string cat $name /}]
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    lmap item [::sta::all_registers_flat {*}$args] {
+        set name [get_full_name $item]
+        if {[lsearch -exact $::slice_prefixes [string range $name 0 [string first / $name]]] >= 0} {
+            continue
+        }
+        set item
+    }
+}
 read_sdc $sdc
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock_name [string range $key 0 [expr {[string first , $key] - 1}]]
+    figure "$clock_name reference register" [string range $key [string length $clock_name,] end]
+    figure "$clock_name mean arrival, top registers" [mean_clock_arrival $clock_name] ps
+}
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+foreach clock [all_clocks] {
+    figure "[get_name $clock] mean arrival, every register" [mean_clock_arrival [get_name $clock]] ps
+}
 foreach clock [all_clocks] {
     if {![$clock is_propagated]} {
         set_propagated_clock $clock
