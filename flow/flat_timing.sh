@@ -27,10 +27,16 @@ run() {
     local run=${mode}_${corner,,}
     local summary=$FLAT_DIR/summary_$run.txt
     local log=$FLAT_DIR/$run/sta.log
+    local resources=$FLAT_DIR/$run/resources.txt
     mkdir -p "$FLAT_DIR/$run"
-    rm -f "$summary"
-    FLAT_MODE=$mode FLAT_CORNER=$corner timeout "$time_limit" \
-        "$STA" -no_splash -exit flow/flat_timing.tcl > "$log" 2>&1
+    rm -f "$summary" "$resources"
+
+    # sta reads a script as it runs it, so each session reads a copy.
+    cp flow/flat_timing.tcl "$FLAT_DIR/$run/"
+
+    FLAT_MODE=$mode FLAT_CORNER=$corner \
+        /usr/bin/time -q -a -o "$resources" -f "flat session   %e s  peak %M kB" timeout "$time_limit" \
+        "$STA" -no_splash -exit "$FLAT_DIR/$run/flat_timing.tcl" > "$log" 2>&1
     local status=$?
     local result
     result=$(tail -n 1 "$summary" 2>/dev/null)
@@ -67,6 +73,7 @@ for mode in $modes; do
         result=$(tail -n 1 "$summary" 2>/dev/null)
         printf '%-8s %-4s %s\n' "$mode" "$corner" "${result:-result FAIL (no summary)}"
         grep '^FAIL' "$summary" 2>/dev/null | sed 's/^/         /'
+        sed 's/^/         /' "$FLAT_DIR/${mode}_${corner,,}/resources.txt" 2>/dev/null
         [ "$result" = "result PASS" ] || verdict=FAIL
     done
 done

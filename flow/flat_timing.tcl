@@ -19,7 +19,7 @@ set run_dir   $flat_dir/$run
 set failures  {}
 set started   [clock seconds]
 
-sta::set_thread_count [setting FLAT_THREADS 2]
+sta::set_thread_count [setting FLAT_THREADS 4]
 file mkdir $run_dir
 set summary [open $flat_dir/summary_$run.txt w]
 
