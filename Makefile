@@ -323,11 +323,20 @@ scan: build/ime_slice/6_final.v build/anteater_ime/6_final.v
 
 # Flat timing of the top and its eight slices in OpenSTA, both modes at SS and
 # FF, on the routed netlists and parasitics that sign-off writes for each
-# level.
+# level. The slice port budgets are tabled and checked from the same sessions,
+# and the target fails if they are not met. No margin is set on rederived
+# budgets yet, so each proposal is the worst flat figure.
 flat_inputs = $(foreach level,ime_slice anteater_ime,build/signoff/$(level)/layout/final.v \
     $(foreach corner,SS FF,build/signoff/$(level)/parasitics/$(corner).spef))
+slice_budget_margin := 0
 flat-timing: $(flat_inputs)
-	FLAT_SIGNOFF=build/signoff FLAT_DIR=build/flat flow/flat_timing.sh
+	@status=0; \
+	FLAT_SIGNOFF=build/signoff FLAT_DIR=build/flat flow/flat_timing.sh || status=1; \
+	$(PYTHON) flow/slice_budgets.py table --flat-dir build/flat --margin $(slice_budget_margin) \
+	    --output build/flat/slice_budgets.rst --proposal build/flat || status=1; \
+	$(PYTHON) flow/slice_budgets.py check --flat-dir build/flat \
+	    --report build/flat/slice_budgets_check.tsv || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -29,10 +29,16 @@ run() {
     local log=$FLAT_DIR/$run/sta.log
     local resources=$FLAT_DIR/$run/resources.txt
     mkdir -p "$FLAT_DIR/$run"
-    rm -f "$summary" "$resources"
+    rm -f "$summary" "$resources" "$FLAT_DIR/$run/slice_model.tsv" "$FLAT_DIR/$run/slice_ports.tsv"
 
-    # sta reads a script as it runs it, so each session reads a copy.
-    cp flow/flat_timing.tcl "$FLAT_DIR/$run/"
+    # sta reads a script as it runs it, so each session reads a copy of its own.
+    cp flow/slice_port_timing.tcl flow/flat_timing.tcl "$FLAT_DIR/$run/"
+
+    # Slice alone, its port nets under its own SDC
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_RUN_DIR=$FLAT_DIR/$run \
+        /usr/bin/time -q -a -o "$resources" -f "slice session  %e s  peak %M kB" timeout "$time_limit" \
+        "$STA" -no_splash -exit "$FLAT_DIR/$run/slice_port_timing.tcl" > "$FLAT_DIR/$run/slice.log" 2>&1
+    local slice_status=$?
 
     FLAT_MODE=$mode FLAT_CORNER=$corner \
         /usr/bin/time -q -a -o "$resources" -f "flat session   %e s  peak %M kB" timeout "$time_limit" \
@@ -48,6 +54,13 @@ run() {
                 echo "FAIL  sta stopped with status $status"
             fi
             grep -m 1 '^Error' "$log" | sed 's/^/FAIL  /'
+            echo "result FAIL"
+        } >> "$summary"
+    fi
+    if [ "$slice_status" -ne 0 ]; then
+        {
+            echo "FAIL  slice session stopped with status $slice_status"
+            grep -m 1 '^Error' "$FLAT_DIR/$run/slice.log" | sed 's/^/FAIL  /'
             echo "result FAIL"
         } >> "$summary"
     fi

@@ -372,6 +372,56 @@ foreach {label from through to} [list \
 }
 
 # ----------------------------------------------------------------------------
+# Slice port nets
+# ----------------------------------------------------------------------------
+# The pins that the slice's own session timed (flow/slice_port_timing.tcl),
+# in every instance, with the arrival at each instance's copy of the slice's
+# reference register. flow/slice_budgets.py compares the two.
+set model_file $run_dir/slice_model.tsv
+set model_rows {}
+if {[file readable $model_file]} {
+    set model [open $model_file]
+    set model_rows [split [string trimright [read $model] \n] \n]
+    close $model
+}
+lassign [split [lindex $model_rows 0] \t] kind reference
+if {$kind ne "reference"} {
+    fail "$model_file is missing or names no reference register"
+} else {
+    figure "slice reference register" $reference
+    set table [open $run_dir/slice_ports.tsv w]
+    dict for {name block} $block_instances {
+        set pin [get_pins $name/$reference]
+        puts $table [join [list $name reference $reference [get_property $pin arrival_min_rise] \
+                               [get_property $pin arrival_max_rise]] \t]
+        foreach row [lrange $model_rows 1 end] {
+            lassign [split $row \t] direction port leaf state
+            if {$state ne "timed"} {
+                continue
+            }
+            set pin [get_pins $name/$leaf]
+            set values {}
+            foreach side {max min} {
+                foreach edge {rise fall} {
+                    set arrival [get_property $pin arrival_${side}_$edge]
+                    if {$direction eq "input"} {
+                        lappend values $arrival
+                    } else {
+                        set slack [get_property $pin slack_${side}_$edge]
+                        # Setup slack is required less arrival, hold slack the reverse.
+                        set sign [expr {$side eq "max" ? 1 : -1}]
+                        lappend values [expr {abs($slack) > 1e20 || abs($arrival) > 1e20 ? "INF" : $arrival + $sign * $slack}]
+                    }
+                }
+            }
+            puts $table [join [concat [list $name $direction $port $leaf] $values] \t]
+        }
+    }
+    close $table
+    figure "slice port pins" [expr {[dict size $block_instances] * ([llength $model_rows] - 1)}]
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrival at registers
 # ----------------------------------------------------------------------------
 # Latency at the rising clock pin, early and late, by clock and owner. The
