@@ -13,14 +13,13 @@ proc setting {name default} {
 
 set mode      [setting FLAT_MODE func]
 set corner    [string toupper [setting FLAT_CORNER SS]]
-set source    [setting FLAT_SOURCE build]
 set flat_dir  [setting FLAT_DIR build/flat]
 set run       ${mode}_[string tolower $corner]
 set run_dir   $flat_dir/$run
 set failures  {}
 set started   [clock seconds]
 
-sta::set_thread_count [setting FLAT_THREADS 2]
+sta::set_thread_count [setting FLAT_THREADS 4]
 file mkdir $run_dir
 set summary [open $flat_dir/summary_$run.txt w]
 
@@ -55,13 +54,14 @@ figure corner $corner
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# Each level's netlist and SPEF can be named in NETLIST_<level> and
-# SPEF_<level>. A %s in a SPEF name stands for the corner in lower case.
+# Sign-off writes each level's routed netlist and its parasitics for every
+# corner.
+set signoff_dir [setting FLAT_SIGNOFF build/signoff]
+figure "sign-off folder" $signoff_dir
 set levels [concat $blocks $design]
 foreach level $levels {
-    set netlist($level) [setting NETLIST_$level $source/$level/6_final.v]
-    set spef($level)    [format [setting SPEF_$level $source/$level/6_final_%s.spef] \
-                             [string tolower $corner]]
+    set netlist($level) $signoff_dir/$level/layout/final.v
+    set spef($level)    $signoff_dir/$level/parasitics/$corner.spef
     foreach {kind file} [list netlist $netlist($level) SPEF $spef($level)] {
         figure "$level $kind" $file
         if {![file readable $file]} {
@@ -211,9 +211,34 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # The clock trees are built, so the SDC measures its port budgets from the
-# mean clock arrival at the registers.
+# mean clock arrival at the registers. The top's sign-off times the slices as
+# macros, so that mean is over the top's own registers. sdc.tcl takes its
+# registers from sta::all_registers, so that command leaves out the slices'
+# registers while the SDC is read, and the reference register is found among
+# the top's.
 set clock_tree_built 1
+set slice_prefixes [lmap name [dict keys $block_instances] {string cat $name /}]
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    lmap item [::sta::all_registers_flat {*}$args] {
+        set name [get_full_name $item]
+        if {[lsearch -exact $::slice_prefixes [string range $name 0 [string first / $name]]] >= 0} {
+            continue
+        }
+        set item
+    }
+}
 read_sdc $sdc
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock_name [string range $key 0 [expr {[string first , $key] - 1}]]
+    figure "$clock_name reference register" [string range $key [string length $clock_name,] end]
+    figure "$clock_name mean arrival, top registers" [mean_clock_arrival $clock_name] ps
+}
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+foreach clock [all_clocks] {
+    figure "[get_name $clock] mean arrival, every register" [mean_clock_arrival [get_name $clock]] ps
+}
 foreach clock [all_clocks] {
     if {![$clock is_propagated]} {
         set_propagated_clock $clock
@@ -344,6 +369,56 @@ foreach {label from through to} [list \
             figure "$check $label WNS" [get_property [lindex $selected 0] slack] ps
         }
     }
+}
+
+# ----------------------------------------------------------------------------
+# Slice port nets
+# ----------------------------------------------------------------------------
+# The pins that the slice's own session timed (flow/slice_port_timing.tcl),
+# in every instance, with the arrival at each instance's copy of the slice's
+# reference register. flow/slice_budgets.py compares the two.
+set model_file $run_dir/slice_model.tsv
+set model_rows {}
+if {[file readable $model_file]} {
+    set model [open $model_file]
+    set model_rows [split [string trimright [read $model] \n] \n]
+    close $model
+}
+lassign [split [lindex $model_rows 0] \t] kind reference
+if {$kind ne "reference"} {
+    fail "$model_file is missing or names no reference register"
+} else {
+    figure "slice reference register" $reference
+    set table [open $run_dir/slice_ports.tsv w]
+    dict for {name block} $block_instances {
+        set pin [get_pins $name/$reference]
+        puts $table [join [list $name reference $reference [get_property $pin arrival_min_rise] \
+                               [get_property $pin arrival_max_rise]] \t]
+        foreach row [lrange $model_rows 1 end] {
+            lassign [split $row \t] direction port leaf state
+            if {$state ne "timed"} {
+                continue
+            }
+            set pin [get_pins $name/$leaf]
+            set values {}
+            foreach side {max min} {
+                foreach edge {rise fall} {
+                    set arrival [get_property $pin arrival_${side}_$edge]
+                    if {$direction eq "input"} {
+                        lappend values $arrival
+                    } else {
+                        set slack [get_property $pin slack_${side}_$edge]
+                        # Setup slack is required less arrival, hold slack the reverse.
+                        set sign [expr {$side eq "max" ? 1 : -1}]
+                        lappend values [expr {abs($slack) > 1e20 || abs($arrival) > 1e20 ? "INF" : $arrival + $sign * $slack}]
+                    }
+                }
+            }
+            puts $table [join [concat [list $name $direction $port $leaf] $values] \t]
+        }
+    }
+    close $table
+    figure "slice port pins" [expr {[dict size $block_instances] * ([llength $model_rows] - 1)}]
 }
 
 # ----------------------------------------------------------------------------

@@ -81,5 +81,6 @@ typical-only timing view are estimates.
    correlation 1           c1c50a8  GDS        n/a     n/a     n/a      n/a       n/a     n/a           extraction_correlation_1.rst
    anteater_ime cts 8      ec128c4  CTS        -0.2    -0.2    +2.3     n/a       n/a     n/a           anteater_ime_cts_8.rst
    anteater_ime grt 7      ec128c4  GRT        +0.3    0       +4.7     0         n/a     n/a           anteater_ime_cts_8.rst
+   flat timing 2           138f13e  GDS        -42.5   -530.7  -20.1    n/a       n/a     n/a           flat_timing_2.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 
