@@ -236,7 +236,7 @@ build/ime_slice/views_grt/ime_slice_%.lib: build/ime_slice/views_grt/abstract.st
 	    $(call run_openroad,ime_slice,flow/timing_model.tcl,timing_model_grt_$*)
 
 build/ime_slice/abstract.stamp: build/ime_slice/6_final.odb build/ime_slice/6_final.spef flow/abstract.tcl \
-        flow/timing_model.tcl constraints/ime_slice_func.sdc $(call common_tcl,ime_slice) FORCE
+        flow/timing_model.tcl flow/view_input_slew.py constraints/ime_slice_func.sdc $(call common_tcl,ime_slice) FORCE
 	$(stamp)
 
 # The top was placed on the placement abstract, so the final one must match it
@@ -246,9 +246,13 @@ build/ime_slice/ime_slice.lef: build/ime_slice/abstract.stamp build/ime_slice/vi
 	export ABSTRACT_SOURCE=6_final VIEW_DIR=$(@D); $(call run_openroad,ime_slice,flow/abstract.tcl,abstract)
 	diff <(sed '/^  OBS/,/^  END/d' build/ime_slice/views_place/ime_slice.lef) <(sed '/^  OBS/,/^  END/d' $@)
 
+# The final views carry the kit's 320 ps slew limit on the slice's data
+# inputs, which the timing model leaves out: the top drove them at up to
+# 465 ps with no check at either level (runs/extraction_correlation_1.rst).
 build/ime_slice/ime_slice_%.lib: build/ime_slice/abstract.stamp
 	export CORNER=$(shell echo $* | tr a-z A-Z) ABSTRACT_SOURCE=6_final VIEW_DIR=$(@D); \
 	    $(call run_openroad,ime_slice,flow/timing_model.tcl,timing_model_$*)
+	$(PYTHON) flow/view_input_slew.py $@ --limit 320
 
 # ----------------------------------------------------------------------------
 # Targets by level and stage
