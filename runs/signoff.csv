@@ -13,15 +13,15 @@ anteater_ime,synth_cells,40169
 anteater_ime,timed_endpoints,47514
 anteater_ime,wire_length_um,953880
 ime_slice,bench_mb_cycles,544
-ime_slice,cell_area_um2,5395.66
-ime_slice,core_area_um2,13130.6
-ime_slice,die_area_um2,13297.3
+ime_slice,cell_area_um2,5307.86
+ime_slice,core_area_um2,13380.9
+ime_slice,die_area_um2,13549.1
 ime_slice,excepted_endpoints,0
 ime_slice,exceptions,2
-ime_slice,hold_slack_ns,0.007574
+ime_slice,hold_slack_ns,0.007705
 ime_slice,period_ns,0.888889
-ime_slice,power_mw,26.3034
-ime_slice,setup_slack_ns,0.005219
+ime_slice,power_mw,26.0173
+ime_slice,setup_slack_ns,0.008164
 ime_slice,synth_cells,35733
 ime_slice,timed_endpoints,16484
 ime_slice,wire_length_um,298627
