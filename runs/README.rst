@@ -82,5 +82,9 @@ typical-only timing view are estimates.
    anteater_ime cts 8      ec128c4  CTS        -0.2    -0.2    +2.3     n/a       n/a     n/a           anteater_ime_cts_8.rst
    anteater_ime grt 7      ec128c4  GRT        +0.3    0       +4.7     0         n/a     n/a           anteater_ime_cts_8.rst
    flat timing 2           138f13e  GDS        -42.5   -530.7  -20.1    n/a       n/a     n/a           flat_timing_2.rst
+   ime_slice grt 6         03ceeaf  GRT        +0.7    0       +8.0     0         n/a     n/a           make_signoff_5.rst
+   ime_slice route 6       03ceeaf  route      -9.2    n/a     +6.1     n/a       0       n/a           make_signoff_5.rst
+   ime_slice eco 7         ec128c4  ECO        +8.5    0       +7.7     n/a       0       n/a           make_signoff_5.rst
+   ime_slice signoff 5     a1bd389  GDS        +8.2    0       +7.7     n/a       0       13,381 core   make_signoff_5.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 

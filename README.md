@@ -8,17 +8,20 @@ eight copies of the hardened slice `ime_slice` (one reference bank of two
 SRAMs and one SAD lane each) and its own crossbar, sequencer, merges,
 comparator and registers: 16 SRAMs in all.
 
+The design is **not signed off**. The slice `ime_slice` is: its sign-off
+ends `SIGNOFF PASS` with 28 checks (run ime_slice signoff 5 of make signoff
+5, flow of commit `7d72870`, sign-off on `a1bd389`). The top `anteater_ime`
+of that build is still being routed. Its last signed figures are those of
+make signoff 4: setup -43.3 ps, hold at FF -10.4 ps, static IR drop over
+the slices 1.72% against 1.5%, and slews open. In make signoff 5 its clock
+tree met setup (-0.16 ps) and global route met setup and hold with no
+overflow (run anteater_ime cts 8).
+
 ![ime_slice routed](runs/ime_slice_routed.png)
 
-The design is **not signed off**. Both levels were built to GDS by the stages
-of `make signoff` (run make signoff 4, flow of commit `d3c2a5f`, sign-off on
-`30dbb76`). The slice's sign-off ends `SIGNOFF OPEN`: every check passes but
-its slews (22 pins at FF, worst 339.7 ps against 320). The top's routing,
-lvs, drc, parasitics and macros now pass. It misses setup by 43.3 ps, hold
-at FF by 10.4 ps and static IR drop over the slices (1.72% against 1.5%),
-and its slews and the clock slews of one gated tree are open.
-
 ![anteater_ime routed](runs/anteater_ime_routed.png)
+
+The top's picture is that of make signoff 4.
 
 ## Targets and results
 
@@ -28,26 +31,26 @@ are power and IR drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +5.2 ps at SS | ime_slice signoff 4, runs/make_signoff_4.rst |
-| Hold, slice | no negative slack | met: +7.6 ps at FF, +15.9 ps at SS | ime_slice signoff 4 |
+| Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +8.2 ps at SS | ime_slice signoff 5, runs/make_signoff_5.rst |
+| Hold, slice | no negative slack | met: +7.7 ps at FF, +16.8 ps at SS | ime_slice signoff 5 |
 | Core clock, top | 888.9 ps | setup -43.3 ps at SS, 31 endpoints, from `u_slice_b0/bank_rdata` through the crossbar; flat timing -152.3 ps | anteater_ime signoff 3, own checks 4 |
 | Hold, top | no negative slack | -10.4 ps at FF, 35 endpoints, worst from `scan_in[9]` into a slice; flat -20.1 ps at FF | anteater_ime signoff 3, own checks 4 |
 | Sustained cycles per macroblock | at most 570 | 544 | bench `test=workload`, both sign-off runs |
 | Read latency, every bank | same, at most 8 | 5 from every bank to engine A | own checks 4 |
 | Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | own checks 4 |
-| Slice cells | planned 24,000, bar 72,000 | 35,733 at synthesis, 43,956 routed (taps included) | ime_slice signoff 4 |
+| Slice cells | planned 24,000, bar 72,000 | 35,733 at synthesis, 42,837 routed (taps included) | ime_slice signoff 5 |
 | Top cells, own | planned 16,000, bar 48,000 | 40,169 at synthesis, 58,736 routed (taps included) | anteater_ime signoff 3 |
-| Slice utilization | 54% (routed) | 54.8% | own checks 4 |
-| Outline | 4:3 | 1.3333, and every floorplan target of the routed top | own checks 4 |
+| Slice utilization | 54% (routed) | 53.2%, at a setting of 0.538 | make signoff 5 |
+| Outline | 4:3, goal at most 141,400 um2 | 434.16 by 325.62 um, 141,371 um2, placed | make signoff 5 |
 | Channels and spine | at most 12 um | widest 11.88 um in both rows | own checks 4 |
 | Engine separation, pins | A west, B east; south pin order | pass | own checks 4 |
 | Top global-route overflow | 0 | 0 | anteater_ime grt 6 |
-| DRC, LVS, routing, slice | clean | pass | ime_slice signoff 4 |
+| DRC, LVS, routing, slice | clean | pass | ime_slice signoff 5 |
 | DRC, LVS, routing, top | clean | pass | anteater_ime signoff 3 |
 | SLVT share | at most 32% | 0.5% slice, 1.9% top | final reports of make signoff 4 |
-| Static IR drop, slice | 0.5% | 0.24% VDD, 0.38% VSS at 26.3 mW | ime_slice signoff 4 |
+| Static IR drop, slice | 0.5% | 0.38% at 26.0 mW | ime_slice signoff 5 |
 | Static IR drop, top | 1.5% | 1.63% VDD, 1.72% VSS at 235.6 mW, worst over the slices | anteater_ime signoff 3, rerun |
-| Slews | Liberty's limits | slice 22 pins at FF (worst 339.7 ps), clock pins pass; top 36 pins at SS (worst 518.0 ps), 16 clock pins up to 159.2 ps at TT | both sign-off runs |
+| Slews | Liberty's limits | slice: none over the limit, clock pins up to 47.5 ps (ime_slice signoff 5); top: 36 pins at SS (worst 518.0 ps), 16 clock pins up to 159.2 ps at TT (anteater_ime signoff 3) | as named |
 | Line and branch coverage | 90% | slice 100% and 100%, top 100% and 98.6% | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 of 30 and 15 of 20 (5 survivors); top 29 of 30 and 17 of 20 (4 survivors) | sign-off `mutants`; runs/mutants_1.rst, runs/mutants_2.rst |
 | Scan shift, every chain | passes | slice 4 chains, flat top 40 chains | own checks 4 |
@@ -55,58 +58,86 @@ are power and IR drop.
 ## Status
 
 Figures below come from the records in `runs/`, each of which names its
-commit. The runs named above are in runs/make_signoff_4.rst.
+commit. The slice's runs are in runs/make_signoff_5.rst, the top's last
+sign-off in runs/make_signoff_4.rst.
 
 Closed in this state:
-- Specification, interface specification and review table (`doc/`).
+- Specification, interface specification, integration notes and review
+  table (`doc/`).
 - Full RTL at N = 4, reference model and testbench. The nine bench runs pass
   under sign-off at both levels with `bench_mb_cycles` 544. The bench checks
   the safety outputs in every cycle against a shadow of ERROR_STATUS, and
   its `reset_short` run applies core resets of 1 to 3 cycles.
 - RTL freeze at commit `035657a` (runs/rtl_freeze.rst). Changes since then
   each name their reason in the commit.
-- Slice layout: setup, hold, routing, drc, lvs, parasitics, IR drop, clock
-  tree, gatesim, equivalence and mutants pass in sign-off (26 checks).
-- Top layout: routing, drc, lvs, parasitics, macros, grid, power,
-  equivalence and the clock skew at the ports pass in sign-off (24 checks
-  in its rerun). The band's IR drop miss of make signoff 3 is gone.
-- The repair on each routed database swaps threshold voltages for setup,
-  slow pins and hold without touching a wire (`flow/eco_swap.tcl`,
-  `flow/eco_apply.tcl`). The slice also repairs and routes again before it.
-- Own checks that pass: read latency, four-state, scan shift through every
-  chain of both levels, every floorplan target of the routed top and 16 of
-  17 of the slice.
+- Slice signed off: `SIGNOFF PASS`, 28 checks (run ime_slice signoff 5).
+  Its slews, the last miss of make signoff 4, came from the repair stages
+  reading the SPEF once, which left the FF corner with less wire
+  capacitance than the file (runs/extraction_correlation_1.rst). Each
+  corner now reads it.
+- Top layout of make signoff 4: routing, drc, lvs, parasitics, macros,
+  grid, power, equivalence and the clock skew at the ports pass in sign-off.
+- Top clock tree (run anteater_ime cts 8): the repair no longer speeds up
+  the clock branch that holds the top's registers to the slices' insertion,
+  which had left the slices' registers 190 ps behind the top's in make
+  signoff 4; gates under 200 registers are cloned per cluster; setup after
+  the tree -0.16 ps and at global route +0.25 ps with no overflow.
+- Own checks that pass: read latency on the synthesized and the routed
+  netlists, four-state, scan shift through every chain of both levels, the
+  south pin order of the routed top (`make pin-table`), every floorplan
+  target of the routed top (make signoff 4) and all but the utilization
+  setting of the slice (make signoff 5).
+- Unit tests run by `make unit`, the short ones in CI.
 - CI: `.ci/run` passed on a clean clone of commit `30dbb76` in 540 s, with
-  an empty HOME, run beside the slice's repair.
+  an empty HOME. It has not been run since the unit tests joined it.
 
 Open:
+- The top of make signoff 5 is in its detailed route. Its figures below are
+  those of make signoff 4.
 - Top setup -43.3 ps at SS on 31 endpoints, from the slices' `bank_rdata`
-  through the crossbar to the engine A lane words. The clock tree of this
-  build started its repair at -270 ps on the clock-gate enables (-187 ps in
-  make signoff 3) and ended at -74.4 ps, and the routed top read -97.8 ps
-  before its swaps. Make signoff 3 had -1.3 ps after the same stage.
-- Top hold -10.4 ps at FF on 35 endpoints. The repair after routing only
-  swaps threshold voltages, and slowing 448 cells gained 7.7 ps.
-- Top clock slews: the gated tree of `u_refill.head_clock` has no leaf
-  buffers, and 16 of its register clock pins reach up to 159.2 ps at TT
-  against 60.
-- Data slews over 320 ps: slice 17 pins at TT and 22 at FF (worst
-  339.7 ps), top 36 at SS (worst 518.0 ps). Sign-off's extraction sets the
-  cut resistances itself (17.2 ohm for V1 to V3), higher than those the
-  flow's extraction reads, so the flow saw no slice pin over 300 ps.
-- Top static IR drop 1.63% on VDD and 1.72% on VSS against 1.5%, worst over
-  the slices, with each slice's own power counted (235.6 mW in all). The
-  slices are fed only where an M8 strap crosses one of their M5 straps,
-  through stacks that now hold four cuts a layer so as to meet the via
-  rules; VSS read 1.57% with the old stacks in make signoff 3.
-- The top's `levels` check stays open while the slice's own run is open.
-- Flat timing fails: setup -152.3 ps at SS from `rst_n`, where the flat run
-  refers the input budget to a mean clock latency of 631.6 ps against
-  491.0 ps in the top's own run; hold -20.1 ps at FF from the top's registers
-  into the slices. The slice's own hold repair puts two HB2xp67 cells on its
-  `rst_n` input (559 ps at SS in make signoff 3), which its input budget of
-  0 ps at the mean latency calls for.
-- Slice utilization 54.8% against 54%.
+  through the crossbar to the engine A lane words (make signoff 4), caused
+  by the clock offset named above.
+- Top hold -10.4 ps at FF on 35 endpoints (make signoff 4). The top's repair
+  after routing now adds hold delay cells and mends slews on the extracted
+  wires, with an incremental route restarted after a pin without access
+  point (`flow/eco_hold.tcl`, `flow/eco_route.sh`). A trial on the routed
+  top of make signoff 4 placed 133 delay cells and 84 repair cells, and its
+  route stopped once at such a pin, as expected; the restarted route was
+  not run to its end.
+- The top's tree still calls for 3,632 hold buffers, nearly all on scan
+  hops between clock groups, whose arrivals spread over about 50 ps at SS.
+- Top clock slews (make signoff 4): 16 clock pins of the refill's gated
+  trees up to 159.2 ps at TT against 60. Those gates are now cloned.
+- Top data slews (make signoff 4): 36 pins at SS, worst 518.0 ps, in the
+  band and the spine, partly from buffers that the setup repair at global
+  route removed after its slew repair (runs/extraction_correlation_1.rst).
+- Top static IR drop 1.63% on VDD and 1.72% on VSS against 1.5% (make
+  signoff 4), worst over the slices, with each slice's own power counted
+  (235.6 mW in all). Sign-off draws a slice's current from its M5 straps at
+  the slice's centre line, and 8 of the 11.4 mV lay on the 0.12 um strap
+  between that line and the next M8 stack. The top's M8 straps now come in
+  pairs around each slice row's centre line; the next sign-off judges it.
+  With the slice's 0.38%, VSS reads 2.10% for both levels against 2%.
+- The top's `levels` check was open while the slice's run was open. The
+  slice now passes, so it is judged again by the top's next sign-off.
+- Flat timing fails (run flat timing 2, on make signoff 4's routed
+  netlists and sign-off's own parasitics). The run now refers the port
+  budgets to the top's own registers, as the top's sign-off does, which took
+  func SS setup from -152.3 to -42.5 ps (`rst_n` to `bank_addr[49]`). Hold
+  -20.1 ps at FF from the top's registers into the slices follows from the
+  clock offset of make signoff 4. Shift SS setup -163.7 ps is a path from
+  `scan_en` into a slice's clock gate, which only the flat run times: it
+  leaves `scan_en` free in shift, where sign-off holds it at 1.
+- The slice's port budgets are not yet rederived from flat timing. The
+  tools exist (`flow/slice_budgets.py`, checked in `make flat-timing`), and
+  their table for make signoff 4 is runs/flat_timing_2_budgets.rst, but
+  the specification sets no margin for the derivation yet.
+- The slice's utilization setting is 0.538 against the specification's
+  0.54, routed 53.2% (pending `slice_utilization`).
+- The extraction's cut resistances set in `flow/platform.tcl`
+  (`extract_layout`) change no figure, and its comment gives a wrong cause
+  (runs/make_signoff_5.rst). It is left as it is until the next build, since
+  any edit to that file reruns every stage.
 - Cell counts are above plan (slice 35,733 against 24,000, top 40,169
   against 16,000), inside sign-off's bar of 1.5 times the setting.
 - Four top mutants survive (runs/mutants_1.rst): a reference-row select
@@ -125,7 +156,8 @@ Open:
 - Unit tests run in `make unit`, and all but the top's smoke test in CI
   (runs/unit_tests_1.rst), but in no sign-off check. `tb_registers` had
   stopped at its time limit since the AXI readies began to follow a sampled
-  `rst_n`, and it now follows that rule and passes.
+  `rst_n`, and it now follows that rule and passes. It drives every write
+  strobe high, and presents no read as `rst_n` falls.
 - Bench weaknesses: a status bit that rises a few cycles late but before
   its result leaves passes; an injection replaced before it acts keeps its
   bits allowed until the next reset; a flush has no cycle deadline for
