@@ -38,7 +38,12 @@ set_case_analysis 0 [get_ports scan_en]
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# A timing model is written without drivers, because write_timing_model would
+# count the clock driver into every arc.
+if {![info exists ::timing_model_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 set core  [at_mean_arrival clk]
 set axi   [at_mean_arrival axi_clk]
