@@ -1,8 +1,8 @@
 # ============================================================================
-# abstract.tcl : slice LEF abstract for the top
+# abstract.tcl : LEF abstract of a level
 # ============================================================================
 
-source flow/settings_ime_slice.tcl
+source flow/settings_$::env(LEVEL).tcl
 source flow/platform.tcl
 
 read_db $build_dir/$::env(ABSTRACT_SOURCE).odb
