@@ -329,6 +329,123 @@ flat-timing: build/ime_slice/6_final.v build/ime_slice/6_final.spef \
 	    flow/flat_timing.sh
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Views of both levels for chip integration, from the routed databases and the
+# netlists and parasitics of the last sign-off run. Sign-off empties its own
+# folder on every run, so a saved copy of it can be named in HANDOFF_SIGNOFF.
+# No flow output is a prerequisite here, so that the views never start a
+# stage of the flow. A copy is rewritten only when its content changes.
+HANDOFF_FROM    ?= build
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_LEVELS  := ime_slice anteater_ime
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := ss tt ff
+upper            = $(shell echo $(1) | tr a-z A-Z)
+
+define handoff_copy
+	@mkdir -p $(@D)
+	@test -f $(1) || { echo "handoff: missing $(1)"; exit 1; }
+	@cmp -s $(1) $@ || cp $(1) $@
+endef
+
+handoff_env = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) THREADS=$(HANDOFF_THREADS)
+
+# OpenROAD reads a script as it runs it, so each run reads a copy of its own.
+define handoff_openroad
+	@mkdir -p $(HANDOFF_DIR)/logs
+	cp $(1) $(HANDOFF_DIR)/logs/$(2).tcl
+	$(handoff_env) $(3) $(OPENROAD) -no_splash -exit $(HANDOFF_DIR)/logs/$(2).tcl 2>&1 \
+	    | tee $(HANDOFF_DIR)/logs/$(2).log > /dev/null
+	@test -s $@ || { echo "handoff: $(2) wrote no $@"; exit 1; }
+endef
+
+# The SEQ libraries without the condition on the ICG clock arc. A copy that
+# equals the kit's file means the condition was not found.
+$(HANDOFF_DIR)/libraries/asap7sc7p5t_SEQ_%_nldm_220123.lib: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_%_nldm_220123.lib
+	@mkdir -p $(@D)
+	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@
+	@! cmp -s $< $@ || { rm $@; echo "handoff: no ICG condition in $<"; exit 1; }
+
+handoff_libraries := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF, \
+    $(HANDOFF_DIR)/libraries/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+handoff_blocks_ime_slice    :=
+handoff_blocks_anteater_ime := ime_slice
+handoff_block_views = $(foreach block,$(handoff_blocks_$(1)), \
+    $(HANDOFF_DIR)/$(block)/$(block).lef $(HANDOFF_DIR)/$(block)/$(block)_$(2).lib)
+handoff_design = $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
+    $(call handoff_block_views,$(1),$(2)) \
+    $(filter %_$(call upper,$(2))_nldm_220123.lib,$(handoff_libraries)) \
+    flow/handoff_design.tcl flow/settings_$(1).tcl
+
+# Layout, netlist, parasitics and SDC of each level
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(1).gds: FORCE
+	$$(call handoff_copy,$(HANDOFF_FROM)/$(1)/6_final.gds)
+
+$(HANDOFF_DIR)/$(1)/$(1).v: FORCE
+	$$(call handoff_copy,$(HANDOFF_SIGNOFF)/$(1)/layout/final.v)
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef: FORCE
+	$$(call handoff_copy,$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call upper,$(corner)).spef)
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc: $(call handoff_design,$(1),$(corner)) \
+        flow/handoff_sdc.tcl constraints/$(1)_$(mode).sdc
+	$$(call handoff_openroad,flow/handoff_sdc.tcl,sdc_$(1)_$(mode)_$(corner),LEVEL=$(1) MODE=$(mode) CORNER=$(call upper,$(corner)))
+))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The slice's abstract and Liberty are the views that the top's repair after
+# routing and its sign-off read, so they are copied unchanged.
+$(HANDOFF_DIR)/ime_slice/ime_slice.lef: FORCE
+	$(call handoff_copy,$(HANDOFF_FROM)/ime_slice/ime_slice.lef)
+
+$(HANDOFF_DIR)/ime_slice/ime_slice_%.lib: FORCE
+	$(call handoff_copy,$(HANDOFF_FROM)/ime_slice/ime_slice_$*.lib)
+
+# The top's abstract is written as the slice's is, from its routed database.
+$(HANDOFF_DIR)/logs/abstract_anteater_ime.stamp: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(HANDOFF_FROM)/anteater_ime/6_final.odb $(HANDOFF_FROM)/ime_slice/ime_slice.lef \
+	    flow/abstract.tcl $(call common_tcl,anteater_ime) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_DIR)/anteater_ime/anteater_ime.lef: $(HANDOFF_DIR)/logs/abstract_anteater_ime.stamp
+	$(call handoff_openroad,flow/abstract.tcl,abstract_anteater_ime,LEVEL=anteater_ime \
+	    ABSTRACT_SOURCE=6_final VIEW_DIR=$(@D) BUILD_DIR=$(HANDOFF_FROM)/anteater_ime \
+	    BLOCK_VIEWS=$(HANDOFF_FROM)/ime_slice)
+
+$(HANDOFF_DIR)/anteater_ime/anteater_ime_%.lib: $$(call handoff_design,anteater_ime,$$*) \
+        flow/handoff_liberty.tcl constraints/anteater_ime_func.sdc
+	$(call handoff_openroad,flow/handoff_liberty.tcl,liberty_anteater_ime_$*,CORNER=$(call upper,$*))
+
+handoff_views := $(foreach level,$(HANDOFF_LEVELS), \
+    $(foreach kind,gds lef v,$(HANDOFF_DIR)/$(level)/$(level).$(kind)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib \
+        $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef \
+        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+
+# Every view, then the hand-off SDC read back against sign-off's slack, then
+# the folder's README. Each step runs even when an earlier one fails.
+.PHONY: handoff handoff-views handoff-check
+handoff:
+	@status=0; \
+	$(MAKE) -j2 handoff-views || status=1; \
+	$(MAKE) handoff-check || status=1; \
+	$(handoff_env) flow/handoff_readme.sh || status=1; \
+	exit $$status
+
+handoff-views: $(handoff_views)
+
+handoff-check:
+	$(handoff_env) flow/handoff_check.sh
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the sign-off command on each, and the project's own
@@ -341,7 +458,7 @@ signoff:
 	$(MAKE) -j2 routed abstract || status=1; \
 	$(SIGNOFF) run signoff/ime_slice.toml || status=1; \
 	$(SIGNOFF) run signoff/anteater_ime.toml || status=1; \
-	for check in check-final-ime_slice check-final-anteater_ime read-latency fourstate scan flat-timing; do \
+	for check in check-final-ime_slice check-final-anteater_ime read-latency fourstate scan flat-timing handoff; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
