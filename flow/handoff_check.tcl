@@ -93,6 +93,60 @@ foreach {check side} {setup max hold min} {
     puts $result [format "%-12s %-5s %-6s %-5s %10s %10s %10s  %s" $design $mode $corner $check \
         $shown_reference $shown_worst $difference $status]
 }
+
+# ----------------------------------------------------------------------------
+# Constraints as read
+# ----------------------------------------------------------------------------
+# Written in sign-off's units and digits, the constraints as read back must
+# hold the same lines as those that sign-off timed and wrote. This sees a
+# changed budget on a path that is not the worst. The order is not compared,
+# because write_sdc lists the derates of library cells in no fixed order. The
+# slack above is read first, because the units change what worst_slack
+# returns.
+set ours   $::env(REPORT_DIR)/effective.sdc
+set theirs $signoff_dir/timing/$mode/$corner/effective.sdc
+set_cmd_units -time ns -capacitance fF -resistance kohm
+write_sdc -no_timestamp -digits 6 $ours
+
+set status    FAIL
+set differing n/a
+set counts    {none none}
+if {![file readable $theirs]} {
+    fail "missing constraints $theirs"
+} else {
+    set tally {}
+    set counts {}
+    foreach file [list $theirs $ours] step {-1 1} {
+        set channel [open $file]
+        set lines [split [string trimright [read $channel]] \n]
+        close $channel
+        lappend counts [llength $lines]
+        foreach line $lines {
+            dict incr tally $line $step
+        }
+    }
+    set differing 0
+    set extra     {}
+    set missing   {}
+    dict for {line count} $tally {
+        incr differing [expr {abs($count)}]
+        if {$count > 0} {
+            lappend extra $line
+        } elseif {$count < 0} {
+            lappend missing $line
+        }
+    }
+    if {$differing == 0} {
+        set status PASS
+    } elseif {[llength $extra]} {
+        fail "$differing lines differ from sign-off's constraints, first read back: [lindex $extra 0]"
+    } else {
+        fail "$differing lines differ from sign-off's constraints, first missing: [lindex $missing 0]"
+    }
+}
+puts $result [format "%-12s %-5s %-6s %-5s %10s %10s %10s  %s" $design $mode $corner sdc \
+    [lindex $counts 0] [lindex $counts 1] $differing $status]
+
 foreach reason $failures {
     puts $result "FAIL  $reason"
 }

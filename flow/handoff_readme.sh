@@ -96,9 +96,12 @@ echo
 echo "Read-back"
 echo "---------"
 echo
-echo "Worst setup and hold slack of each hand-off SDC on the hand-off netlist"
-echo "and SPEF, against sign-off's own timing reports (flow/handoff_check.sh)."
-echo "The read-back fails on a difference over 1 ps."
+echo "Each hand-off SDC was read back on the hand-off netlist and SPEF"
+echo "(flow/handoff_check.sh). Its worst setup and hold slack is compared with"
+echo "sign-off's own timing reports, and fails on a difference over 1 ps. The"
+echo "constraints as read back, written in sign-off's units, are compared line"
+echo "by line with those that sign-off read (rows sdc, in lines), and fail on any"
+echo "line that differs."
 echo
 if [ -f "$handoff_dir/readback/readback.txt" ]; then
     sed 's/^/  /' "$handoff_dir/readback/readback.txt"
