@@ -430,8 +430,9 @@ handoff_views := $(foreach level,$(HANDOFF_LEVELS), \
         $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef \
         $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 
-# Every view, then the hand-off SDC read back against sign-off's slack, then
-# the folder's README. Each step runs even when an earlier one fails.
+# Every view, then the hand-off SDC read back against sign-off's slack and
+# constraints, then the folder's README. Each step runs even when an earlier
+# one fails.
 .PHONY: handoff handoff-views handoff-check
 handoff:
 	@status=0; \

@@ -74,5 +74,6 @@ typical-only timing view are estimates.
    ime_slice signoff 4     30dbb76  GDS        +5.2    0       +7.6     n/a       0       13,131 core   make_signoff_4.rst
    anteater_ime signoff 3  30dbb76  GDS        -43.3   n/a     -10.4    n/a       0       139,153 core  make_signoff_4.rst
    own checks 4            30dbb76  GDS        -152.3  n/a     -20.1    n/a       n/a     n/a           make_signoff_4.rst
+   handoff 1               56f84ab  hand-off   -43.3   n/a     -10.4    n/a       n/a     n/a           handoff_1.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 
