@@ -115,15 +115,17 @@ build/%/reports/placed_summary.txt: build/%/report.stamp
 # ----------------------------------------------------------------------------
 # Clock tree, routing and fill
 # ----------------------------------------------------------------------------
+# A level's own steps within a shared stage (flow/STAGE_LEVEL.tcl) count as
+# inputs of that level's stage only.
 build/%/cts.stamp: build/%/4_place.odb flow/cts.tcl flow/clock_balance.tcl constraints/%_func.sdc \
-        $$(call route_tcl,$$*) $$(route_views_$$*) FORCE
+        $$(call route_tcl,$$*) $$(route_views_$$*) $$(wildcard flow/cts_$$*.tcl flow/clock_gates_$$*.tcl) FORCE
 	$(stamp)
 
 build/%/5_cts.odb: build/%/cts.stamp
 	$(call run_openroad,$*,flow/cts.tcl,5_cts,grt)
 
 build/%/grt.stamp: build/%/5_cts.odb flow/global_route.tcl constraints/%_func.sdc \
-        $$(call route_tcl,$$*) FORCE
+        $$(call route_tcl,$$*) $$(wildcard flow/grt_$$*.tcl) FORCE
 	$(stamp)
 
 build/%/5_grt.odb: build/%/grt.stamp
@@ -135,13 +137,14 @@ build/%/route.stamp: build/%/5_grt.odb flow/detail_route.tcl $$(call route_tcl,$
 build/%/5_route.odb: build/%/route.stamp
 	$(call run_openroad,$*,flow/detail_route.tcl,5_route,grt)
 
-# A repair that adds cells must route every wire again, so the top only swaps
-# threshold voltages. The slice repairs and routes again (eco.tcl), and then
-# swaps too. Swaps are chosen in one run (eco_swap.tcl) and made on the routed
-# database in a second (eco_apply.tcl), because the repair's incremental
-# route deletes the wires of the nets it touches.
+# The slice repairs and routes every wire again (eco.tcl), and then swaps
+# threshold voltages. Swaps are chosen in one run (eco_swap.tcl) and made on
+# the routed database in a second (eco_apply.tcl), because the repair's
+# incremental route deletes the wires of the nets it touches. The top, whose
+# route takes 1 h 45 min, swaps and then adds hold delay cells whose nets
+# alone are routed again (eco_hold.tcl).
 eco_runs_ime_slice    := flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl
-eco_runs_anteater_ime := flow/eco_swap.tcl flow/eco_apply.tcl
+eco_runs_anteater_ime := flow/eco_swap.tcl flow/eco_apply.tcl flow/eco_hold.tcl
 
 # The repair reads the routed slice's views: on the global-route views the
 # top's swaps left 22.9 ps of setup at sign-off where they saw 6.0 (run
@@ -281,14 +284,44 @@ clean-%:
 	rm -rf build/$*
 
 # ----------------------------------------------------------------------------
+# Unit tests
+# ----------------------------------------------------------------------------
+# Every test runs even when an earlier one fails, and the target fails if any
+# did. CI runs all but the top's smoke test, the longest, because CI's
+# function job already simulates the whole top in sign-off's bench.
+unit_tests    := merge queue refill registers ecc slice top
+unit_tests_ci := merge queue refill registers ecc slice
+
+unit_folder_merge     := merge
+unit_folder_queue     := merge
+unit_folder_refill    := refill
+unit_folder_registers := registers
+unit_folder_ecc       := slice
+unit_folder_slice     := slice
+unit_folder_top       := top
+
+run_unit_tests = failed=""; \
+    for test in $(1); do \
+        $(MAKE) --no-print-directory unit-$$test || failed="$$failed $$test"; \
+    done; \
+    if [ -n "$$failed" ]; then echo "unit tests failed:$$failed"; exit 1; fi
+
+.PHONY: unit $(addprefix unit-,$(unit_tests))
+unit:
+	+@$(call run_unit_tests,$(unit_tests))
+
+$(addprefix unit-,$(unit_tests)): unit-%:
+	$(MAKE) -C tests/unit/$(unit_folder_$*) $*
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Three independent jobs run side by side: the function checks of sign-off on
-# the RTL, the slice through placement with its gates, and the top's early
-# sign-off on its synthesized netlist.
-.PHONY: ci ci-function ci-slice ci-top gate-%
+# Four independent jobs run side by side: the function checks of sign-off on
+# the RTL, the slice through placement with its gates, the top's early
+# sign-off on its synthesized netlist, and the unit tests.
+.PHONY: ci ci-function ci-slice ci-top ci-unit gate-%
 ci:
-	$(MAKE) -j3 --output-sync=target ci-function ci-slice ci-top
+	$(MAKE) -j4 --output-sync=target ci-function ci-slice ci-top ci-unit
 
 ci-function:
 	$(SIGNOFF) run signoff/anteater_ime.toml --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -300,6 +333,9 @@ ci-slice: build/ime_slice/4_place.odb
 ci-top: build/anteater_ime/1_synth.v
 	$(SIGNOFF) run signoff/anteater_ime.toml --early build/anteater_ime/1_synth.v
 
+ci-unit:
+	+@$(call run_unit_tests,$(unit_tests_ci))
+
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # unconnected supplies on the placed database.
 gate-%: build/%/4_place.odb
@@ -309,9 +345,15 @@ gate-%: build/%/4_place.odb
 # Project's own reports
 # ----------------------------------------------------------------------------
 .PHONY: read-latency fourstate scan flat-timing
-read-latency: build/anteater_ime/1_synth.v build/ime_slice/1_synth.v flow/read_latency.py
+# Both reports are written even when the first one fails.
+read-latency: build/anteater_ime/1_synth.v build/ime_slice/1_synth.v \
+        build/anteater_ime/6_final.v build/ime_slice/6_final.v flow/read_latency.py
+	@status=0; \
 	$(PYTHON) flow/read_latency.py --top build/anteater_ime/1_synth.v --slice build/ime_slice/1_synth.v \
-	    --report build/anteater_ime/reports/read_latency.txt
+	    --report build/anteater_ime/reports/read_latency_synth.txt || status=1; \
+	$(PYTHON) flow/read_latency.py --top build/anteater_ime/6_final.v --slice build/ime_slice/6_final.v \
+	    --report build/anteater_ime/reports/read_latency_final.txt || status=1; \
+	exit $$status
 
 # Four-state simulation in Icarus: no control output unknown after reset
 fourstate:
@@ -327,6 +369,15 @@ flat-timing: build/ime_slice/6_final.v build/ime_slice/6_final.spef \
         build/anteater_ime/6_final.v build/anteater_ime/6_final.spef
 	SPEF_ime_slice=build/ime_slice/6_final.spef SPEF_anteater_ime=build/anteater_ime/6_final.spef \
 	    flow/flat_timing.sh
+
+# ----------------------------------------------------------------------------
+# South pin table
+# ----------------------------------------------------------------------------
+# The table is written into doc/ only when the routed order matches the file.
+.PHONY: pin-table
+pin-table: build/anteater_ime/6_final.odb constraints/anteater_ime_south.pins flow/pin_table.tcl
+	DATABASE=build/anteater_ime/6_final.odb PIN_ORDER=constraints/anteater_ime_south.pins TABLE=doc/south_pins.rst \
+	    $(OPENROAD) -no_splash -exit flow/pin_table.tcl
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -18,7 +18,13 @@ set_routing_layers \
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
-read_spef $build_dir/5_route.spef
+# A SPEF read once, without a corner, left the FF corner with less wire
+# capacitance than the file gives (19.1 against 25.2 fF on the slice's worst
+# slew net), so FF slews read 34 ps low (runs/extraction_correlation_1.rst).
+# It is read for each corner.
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
 
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -128,7 +134,7 @@ foreach name $split_nets {
 # ----------------------------------------------------------------------------
 # Delay cells for hold repair only: repair_design used HB1xp67 as a wire
 # buffer on the worst routed path, -38.3 ps (run ime_slice eco 3).
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
@@ -182,9 +188,11 @@ write_db $build_dir/5_eco_routed.odb
 # sizing alone, and endpoints within the hold margin get a delay cell at the
 # pin where setup allows. A detailed route that kept the other wires broke
 # 6,185 nets in a trial, so every wire is routed again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_layout
 write_spef $build_dir/5_eco.spef
-read_spef $build_dir/5_eco.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_eco.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -251,5 +259,5 @@ if {$resized > 0 || $added > 0} {
 # parasitics, extracted after it is written so that it keeps the router's
 # min-area patches.
 write_db $build_dir/5_eco_repaired.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_layout
 write_spef $build_dir/5_eco_repaired.spef
