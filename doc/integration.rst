@@ -304,9 +304,11 @@ listed below.
    TT, FF           session, from an SDC without input drivers
    Verilog          the routed netlist
    SPEF             sign-off's extraction of the routed level
-   SDC, per mode    the level's constraints of the mode with every budget
-                    written as a plain value, read back on the routed netlist
-                    and SPEF, where they must give sign-off's slack
+   SDC, per mode    the level's constraints of the mode in plain SDC, each
+   and corner       budget counted from the clock pin of the register nearest
+                    the mean clock arrival at that corner, read back on the
+                    routed netlist and SPEF, where they must give sign-off's
+                    slack and constraints
    ===============  ============================================================
 
 Each Liberty corner is written in a session of its own, because with several
@@ -315,8 +317,9 @@ models has no input drivers, because the model writer would otherwise count
 the clock port's driving cell into every arc (25 ps in ASAP7). ASAP7 has one
 set of extraction rules, so one SPEF serves every corner.
 
-The hand-off target was written at the same time as these notes. No hand-off
-view was read for this document.
+The register nearest the mean differs between corners, so each corner has an
+SDC of its own (run handoff 1). The folder's README lists the views with their
+checksums and the read-back.
 
 7. Estimates
 ============
