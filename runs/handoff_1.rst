@@ -152,7 +152,10 @@ From an empty folder ``make handoff`` took 6 min 23 s. The views took
 sessions took 28 to 40 s each, the top's 3 Liberty sessions 41 to 43 s and
 its abstract 22 s. The read-back took 2 min 12 s, in 12 OpenSTA sessions two
 at a time. With the views up to date and the constraints compared too, a
-second run took 2 min 49 s.
+second run took 2 min 49 s. After main was merged into the branch (commit
+``248d029``), whose flow settings had changed, every view was written again
+in 7 min 49 s. The read-back gave the same table, and the top's abstract and
+its SS Liberty came out byte for byte as before.
 
 Not checked
 -----------
@@ -165,8 +168,8 @@ Not checked
 - The top's Liberty was read by OpenSTA at every corner (538 pins, which are
   the 525 port bits and 13 buses), and its 40 scan inputs and outputs have
   their arcs at every corner. It was not compared with flat timing of the
-  top. The slice's Liberty comes from the route stage's extraction, not
-  from sign-off's.
+  top. The slice's Liberty was written from the route stage's SPEF, which
+  for both levels equals sign-off's but for its date line.
 - The top's abstract has 525 signal pins, as many as the netlist's port bits,
   plus VDD and VSS on M9. It was not compared with the GDS. Its obstructions
   cover the whole outline on M1 to M9, pin shapes included, so a router at
