@@ -74,11 +74,11 @@ with SS alone loaded.
 What write_sdc does
 -------------------
 
-The helper's words become ``-reference_pin [get_pins {REGISTER/CLK}]`` on
-every input and output delay, with ``-add_delay``. The case analysis on
-``scan_en`` is written as ``set_case_analysis`` on the port, and the
-propagated clocks that the helper sets once the tree is built are written
-too. The comments are lost, so each generated SDC lists the project's
+The words that ``at_mean_arrival`` returns become ``-reference_pin
+[get_pins {REGISTER/CLK}]`` on every input and output delay, with
+``-add_delay``. The case analysis on ``scan_en`` is written as
+``set_case_analysis`` on the port, and the propagated clocks that
+``at_mean_arrival`` sets once the tree is built are written too. The comments are lost, so each generated SDC lists the project's
 exceptions with the comments above them in its header. With several corners
 loaded, each derate on a library cell was written once for every corner. The
 derates on library cells also come in no fixed order between sessions.
