@@ -528,7 +528,7 @@ signoff:
 	$(MAKE) -j2 routed abstract || status=1; \
 	$(SIGNOFF) run signoff/ime_slice.toml || status=1; \
 	$(SIGNOFF) run signoff/anteater_ime.toml || status=1; \
-	for check in check-final-ime_slice check-final-anteater_ime read-latency fourstate scan flat-timing handoff; do \
+	for check in check-final-ime_slice check-final-anteater_ime read-latency fourstate scan flat-timing unit handoff; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

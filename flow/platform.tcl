@@ -104,10 +104,11 @@ proc source_level_step {stage} {
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-# The technology LEF gives the cut layers no resistance, so OpenRCX took every
-# via as a short, and the routed slice showed no slew over 300 ps where
-# sign-off, which sets these, found 22 over 320 ps (make signoff 4). The cuts
-# take the platform's via resistances (setRC.tcl), in ohms.
+# The cuts take the platform's via resistances (setRC.tcl), in ohms, as
+# sign-off's extraction sets them. setRC.tcl has already written V1 to V8
+# into the database, and the extractor gave the same SPEF with every cut at
+# 0 ohm (runs/extraction_correlation_1.rst), so this only keeps the two
+# extractions alike should either change.
 set cut_resistances {
     V1 17.2  V2 17.2  V3 17.2  V4 11.8  V5 11.8
     V6 8.2   V7 8.2   V8 6.3   V9 6.3

@@ -16,13 +16,12 @@ set sdc_shift constraints/ime_slice_shift.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 # Utilization counts cells, taps and SRAMs over the core. The outline is sized
-# for the synthesized cell area plus its growth to the routed database, 13.4%
-# in make signoff 4 (4,798.9 to 5,440.4 um2 with taps). At 53.8% the core
-# comes out 478 rows by 240 width steps, the largest slice that keeps the top
-# inside its 434.16 by 325.62 um goal, so that repair has 0.2 points of
-# utilization before the slice reads over 54%.
-set target_utilization 0.538
-set area_growth        1.134
+# for the synthesized cell area plus its growth to the routed database, 11.8%
+# in make signoff 5 (4,798.9 to 5,363.0 um2 with taps), where the slice read
+# 53.2% of a core sized for 13.4%. The top then stays inside its 434.16 by
+# 325.62 um goal.
+set target_utilization 0.54
+set area_growth        1.118
 set macro_halo         2.0
 set edge_margin        0.54
 # Pins use M5 alone. A mirrored copy lands on the top's tracks only if every
