@@ -88,6 +88,11 @@ Closed in this state:
   target of the routed top (make signoff 4) and all but the utilization
   setting of the slice (make signoff 5).
 - Unit tests run by `make unit`, the short ones in CI.
+- Hand-off views from one target, `make handoff` (run handoff 1, on make
+  signoff 4's outputs): the plain SDC of each mode and corner, read back on
+  the hand-off netlist and SPEF, gives sign-off's worst setup and hold slack
+  within 0.05 ps at both levels. The views of a level that is not signed off
+  say so in the folder's README.
 - CI: `.ci/run` passed on a clean clone of commit `30dbb76` in 540 s, with
   an empty HOME. It has not been run since the unit tests joined it.
 
@@ -134,10 +139,12 @@ Open:
   the specification sets no margin for the derivation yet.
 - The slice's utilization setting is 0.538 against the specification's
   0.54, routed 53.2% (pending `slice_utilization`).
-- The extraction's cut resistances set in `flow/platform.tcl`
-  (`extract_layout`) change no figure, and its comment gives a wrong cause
-  (runs/make_signoff_5.rst). It is left as it is until the next build, since
-  any edit to that file reruns every stage.
+- The committed flow is that of the next build: the slice at the
+  specification's 0.54 with the 11.8% growth that make signoff 5 measured
+  (a core of about 13,240 um2, top 432 by 324 um), the extraction's comment
+  corrected and the SDC's guard for the hand-off views. The databases of
+  make signoff 5 come from the flow of commit `cdde3de`, and the next
+  `make signoff` rebuilds both levels.
 - Cell counts are above plan (slice 35,733 against 24,000, top 40,169
   against 16,000), inside sign-off's bar of 1.5 times the setting.
 - Four top mutants survive (runs/mutants_1.rst): a reference-row select
@@ -204,10 +211,11 @@ which is the project's sign-off. The ASAP7 platform is used where it lies
 | `make placed` | both levels through placement, with reports under `build/LEVEL/reports` |
 | `make routed` | both levels to GDS (`build/LEVEL/6_final.gds`) with the final reports and pictures |
 | `make abstract` | the routed slice's LEF and Liberty views (SS, TT, FF, each in its own session), beside its netlist `6_final.v` and SPEF `6_final.spef` |
-| `make signoff` | both levels to GDS, `signoff run` on each level, and the project's own checks below |
+| `make signoff` | both levels to GDS, `signoff run` on each level, the project's own checks below, the unit tests and the hand-off views |
 | `make check-final-LEVEL` | floorplan, pin, scan and utilization targets on the routed database |
 | `make scan` | scan shift through every chain of the routed slice and the flat top |
-| `make flat-timing` | setup and hold of the top and its eight slices flat in OpenSTA, both modes at SS and FF, from the routed netlists and SPEF |
+| `make flat-timing` | setup and hold of the top and its eight slices flat in OpenSTA, both modes at SS and FF, from sign-off's routed netlists and parasitics, with the slice port budgets checked in every instance |
+| `make handoff` | hand-off views of both levels in `build/handoff/LEVEL/`: GDS, LEF, Liberty at SS, TT and FF, routed Verilog, sign-off's SPEF and a plain SDC per mode and corner, read back in OpenSTA against sign-off's slack; run after `make signoff`'s sign-off runs (it is part of that target) |
 | `make read-latency` | read latency per bank and engine from the synthesized and the routed netlists |
 | `make pin-table` | the routed top's south pins against `constraints/anteater_ime_south.pins`, written to `doc/south_pins.rst` |
 | `make fourstate` | four-state Icarus simulation: no control output unknown after reset |
