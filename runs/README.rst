@@ -86,6 +86,8 @@ typical-only timing view are estimates.
    ime_slice route 6       03ceeaf  route      -9.2    n/a     +6.1     n/a       0       n/a           make_signoff_5.rst
    ime_slice eco 7         ec128c4  ECO        +8.5    0       +7.7     n/a       0       n/a           make_signoff_5.rst
    ime_slice signoff 5     a1bd389  GDS        +8.2    0       +7.7     n/a       0       13,381 core   make_signoff_5.rst
+   anteater_ime place 6    7f95ef3  placement  +3.6    0       n/a      n/a       n/a     141,371 die   make_signoff_5.rst
+   anteater_ime route 5    ec128c4  route      -70.3   n/a     -7.5     n/a       0       n/a           make_signoff_5.rst
    handoff 1               56f84ab  hand-off   -43.3   n/a     -10.4    n/a       n/a     n/a           handoff_1.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 

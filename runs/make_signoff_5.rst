@@ -93,3 +93,38 @@ Power and IR drop rest on the SRAMs' Liberty, so they are estimates. The
 floorplan check of the routed slice passes every item but one: its
 utilization setting is 0.538, against the specification's 0.54 (pending
 ``slice_utilization``).
+
+anteater_ime
+------------
+
+The top was placed on the new slice's placement views (setup +3.6 ps,
+434.16 by 325.62 um), and its clock tree and global route are recorded in
+run anteater_ime cts 8 (setup +0.25 ps, hold +4.7 ps, no overflow at global
+route). Its detailed route ended with 0 violations, but only after 24
+iterations and 5 h 11 min at 8 threads (peak 20.2 GB), against 10
+iterations and 1 h 42 min in make signoff 4. The count fell as in make
+signoff 4 for three iterations and then slowly::
+
+    36622 11124 9468 1198 457 286 253 167 146 119 50 16 7 7 1 1 1 2 2 2 2 1 1 0
+
+The route shared the machine with the slice's repair and sign-off for its
+first half, which slowed it, but the tail of single violations is the
+router's. Its cause was not looked into in this session.
+
+On the routed, extracted top the repair's first session read setup
+-70.3 ps and hold -7.5 ps (make signoff 4: -97.8 ps and -20.9 ps), and
+swapped 462 drivers of slow pins to SLVT and slowed 208 cells on hold paths.
+The session ended before the rest of the repair (the slew repair and hold
+delay cells of ``flow/eco_hold.tcl`` and the restarted route of
+``flow/eco_route.sh``), the final database, the GDS and the top's sign-off
+had run, so the top has no sign-off figures from this build. The IR feed of
+paired M8 straps, the clock tree's effect on the crossbar path and the
+hold ECO are therefore not yet judged by sign-off.
+
+Not run in this build
+---------------------
+
+The top's repair to GDS, its sign-off, flat timing on this build, the
+rederivation of the slice budgets, ``make handoff`` on this build, and a
+clean-checkout ``make signoff``. The committed flow has moved on to the next
+build (slice at 0.54), so the next ``make signoff`` rebuilds both levels.

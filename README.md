@@ -11,11 +11,13 @@ comparator and registers: 16 SRAMs in all.
 The design is **not signed off**. The slice `ime_slice` is: its sign-off
 ends `SIGNOFF PASS` with 28 checks (run ime_slice signoff 5 of make signoff
 5, flow of commit `7d72870`, sign-off on `a1bd389`). The top `anteater_ime`
-of that build is still being routed. Its last signed figures are those of
-make signoff 4: setup -43.3 ps, hold at FF -10.4 ps, static IR drop over
-the slices 1.72% against 1.5%, and slews open. In make signoff 5 its clock
-tree met setup (-0.16 ps) and global route met setup and hold with no
-overflow (run anteater_ime cts 8).
+of that build was routed to 0 violations (setup -70.3 ps, hold -7.5 ps on
+its extracted wires, before repair), but its repair, GDS and sign-off did
+not run in that build. Its last signed figures are those of make signoff 4:
+setup -43.3 ps, hold at FF -10.4 ps, static IR drop over the slices 1.72%
+against 1.5%, and slews open. In make signoff 5 its clock tree met setup
+(-0.16 ps) and global route met setup and hold with no overflow (run
+anteater_ime cts 8).
 
 ![ime_slice routed](runs/ime_slice_routed.png)
 
@@ -97,8 +99,9 @@ Closed in this state:
   an empty HOME. It has not been run since the unit tests joined it.
 
 Open:
-- The top of make signoff 5 is in its detailed route. Its figures below are
-  those of make signoff 4.
+- The top of make signoff 5 was routed (0 violations after 24 iterations
+  and 5 h 11 min, against 10 and 1 h 42 min before) but not repaired or
+  signed off. Its figures below are those of make signoff 4.
 - Top setup -43.3 ps at SS on 31 endpoints, from the slices' `bank_rdata`
   through the crossbar to the engine A lane words (make signoff 4), caused
   by the clock offset named above.
