@@ -114,10 +114,20 @@ router's. Its cause was not looked into in this session.
 On the routed, extracted top the repair's first session read setup
 -70.3 ps and hold -7.5 ps (make signoff 4: -97.8 ps and -20.9 ps), and
 swapped 462 drivers of slow pins to SLVT and slowed 208 cells on hold paths.
-The session ended before the rest of the repair (the slew repair and hold
-delay cells of ``flow/eco_hold.tcl`` and the restarted route of
-``flow/eco_route.sh``), the final database, the GDS and the top's sign-off
-had run, so the top has no sign-off figures from this build. The IR feed of
+``flow/eco_hold.tcl`` then found 497 slew misses on the extracted wires and
+inserted 612 buffers on 494 nets, and added 53 hold delay cells (670 cells
+added or resized in all). The incremental route of ``flow/eco_route.sh``
+failed in its first attempt::
+
+    INSTTERM: (INST/CELL/TERM/NET) u_slice_b3 ime_slice scan_out[3] net465
+    Error: checkConnectivity break, net mb_data[101]
+    eco_route: attempt 1 stopped with status 139
+
+The router found a net broken after the repair and then crashed, as the
+slice's repair did in run ime_slice eco 1. Which wires the repair's buffers
+left in place on ``mb_data[101]`` was not traced. The driver script stops on
+any failure other than DRT-1231, as it should, so the top has no final
+database, GDS or sign-off from this build. The IR feed of
 paired M8 straps, the clock tree's effect on the crossbar path and the
 hold ECO are therefore not yet judged by sign-off.
 

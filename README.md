@@ -108,10 +108,10 @@ Open:
 - Top hold -10.4 ps at FF on 35 endpoints (make signoff 4). The top's repair
   after routing now adds hold delay cells and mends slews on the extracted
   wires, with an incremental route restarted after a pin without access
-  point (`flow/eco_hold.tcl`, `flow/eco_route.sh`). A trial on the routed
-  top of make signoff 4 placed 133 delay cells and 84 repair cells, and its
-  route stopped once at such a pin, as expected; the restarted route was
-  not run to its end.
+  point (`flow/eco_hold.tcl`, `flow/eco_route.sh`). On make signoff 5's
+  routed top it placed 612 slew buffers and 53 delay cells, and its route
+  then failed on a broken net (`mb_data[101]`) and crashed
+  (runs/make_signoff_5.rst), so this repair does not yet work.
 - The top's tree still calls for 3,632 hold buffers, nearly all on scan
   hops between clock groups, whose arrivals spread over about 50 ps at SS.
 - Top clock slews (make signoff 4): 16 clock pins of the refill's gated
