@@ -17,11 +17,12 @@ set_routing_layers \
 # ----------------------------------------------------------------------------
 # Parasitics of the swapped database
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_layout
-write_spef $build_dir/5_eco_hold.spef
+# The swaps change no wire, so the routed database's own extraction holds. An
+# extraction in this session would drop the router's min-area patches from the
+# database that it writes: make signoff 5's incremental route then began with
+# 3.6 million violations and stopped on a broken net (mb_data[101]).
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_eco_hold.spef
+    read_spef -corner $corner $build_dir/$eco_source.spef
 }
 
 set ::clock_tree_built 1
@@ -50,39 +51,58 @@ repair_design -slew_margin $eco_slew_margin -cap_margin 5
 # ----------------------------------------------------------------------------
 # Delay cells
 # ----------------------------------------------------------------------------
-# Every endpoint within the hold margin whose setup has room gets a delay cell
-# beside its pin. The new nets have no wires yet, which shortens their delay,
-# so a pin that one cell does not mend gets another, up to three.
+# Every path within the hold margin gets a delay cell at the input pin
+# nearest its endpoint through which setup has room: at the endpoint itself
+# where it can, else further back, where the hold path has left the setup
+# path (refill_code[23] had 17.2 ps of setup at SS from refill_data[23] and
+# missed hold at FF by 1.85 ps from u_refill.tail_entry[23], run anteater_ime
+# signoff 6). The new nets have no wires yet, which shortens their delay, so
+# a path that one cell does not mend gets another, up to three.
 set touched {}
 set added   0
 for {set pass 0} {$pass < 3} {incr pass} {
-    # The endpoints are all named before any other query, which would update
+    # The paths' pins are all named before any other query, which would update
     # the timing under the paths and leave them dangling (a crash).
-    set names {}
+    set paths {}
     foreach path [find_timing_paths -path_delay min -group_path_count 5000 \
                       -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-        lappend names [get_full_name [get_property $path endpoint]]
+        set names {}
+        foreach point [get_property $path points] {
+            lappend names [get_full_name [get_property $point pin]]
+        }
+        lappend paths [lreverse $names]
     }
-    set endpoints {}
-    foreach name $names {
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports $name]
+    set chosen {}
+    set unmended 0
+    foreach names $paths {
+        set found ""
+        # The startpoint (a register's clock pin or an input port) is never
+        # a candidate, nor is a port or a pin on a clock net.
+        set last [expr {min($eco_delay_depth, [llength $names] - 2)}]
+        foreach name [lrange $names 0 $last] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || [get_property $pin direction] ne "input"} {
+                continue
+            }
+            if {[[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} {
+                continue
+            }
+            if {[get_property $pin slack_max] > $eco_delay_setup_room} {
+                set found $pin
+                break
+            }
         }
-        if {[get_property $pin slack_max] > $eco_delay_setup_room} {
-            lappend endpoints $pin
+        if {$found eq ""} {
+            incr unmended
+        } elseif {[lsearch -exact $chosen $found] < 0} {
+            lappend chosen $found
         }
     }
-    puts "eco_hold: pass $pass, [llength $endpoints] endpoints within the margin with setup room"
-    foreach pin $endpoints {
-        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
-            set bterm    [$block findBTerm [get_full_name $pin]]
-            set location [[lindex [$bterm getBPins] 0] getBBox]
-            lappend touched [[$bterm getNet] getName]
-        } else {
-            set location [$iterm getBBox]
-            lappend touched [[$iterm getNet] getName]
-        }
+    puts "eco_hold: pass $pass, [llength $paths] paths within the margin, [llength $chosen] pins with setup room, $unmended paths without"
+    foreach pin $chosen {
+        set iterm    [sta::sta_to_db_pin $pin]
+        set location [$iterm getBBox]
+        lappend touched [[$iterm getNet] getName]
         set x [ord::dbu_to_microns [expr {([$location xMin] + [$location xMax]) / 2}]]
         set y [ord::dbu_to_microns [expr {([$location yMin] + [$location yMax]) / 2}]]
         insert_buffer -buffer_cell $eco_delay_cell -load_pins $pin -location [list $x $y] \

@@ -8,6 +8,8 @@ set eco_hold_margin   5.0
 set eco_clock_slew        55.0
 set eco_delay_cell        HB3xp67_ASAP7_75t_L
 set eco_delay_setup_room  100.0
+# How many pins back from the endpoint a delay cell may go (eco_hold.tcl)
+set eco_delay_depth       8
 
 # Threshold-voltage swaps (eco_swap.tcl) are made on the routed database.
 # Drivers of pins over eco_slew_target (ps) take the fastest flavour, and cells
