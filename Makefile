@@ -212,7 +212,7 @@ build/%/reports/final_summary.txt: build/%/final_report.stamp
 # Slice views for the top
 # ----------------------------------------------------------------------------
 build/ime_slice/views_place/abstract.stamp: build/ime_slice/4_place.odb flow/abstract.tcl \
-        flow/timing_model.tcl constraints/ime_slice_func.sdc $(call common_tcl,ime_slice) FORCE
+        flow/timing_model.tcl flow/view_input_slew.py constraints/ime_slice_func.sdc $(call common_tcl,ime_slice) FORCE
 	@mkdir -p $(@D)
 	$(stamp)
 
@@ -222,9 +222,10 @@ build/ime_slice/views_place/ime_slice.lef: build/ime_slice/views_place/abstract.
 build/ime_slice/views_place/ime_slice_%.lib: build/ime_slice/views_place/abstract.stamp
 	export CORNER=$(shell echo $* | tr a-z A-Z) ABSTRACT_SOURCE=4_place VIEW_DIR=$(@D); \
 	    $(call run_openroad,ime_slice,flow/timing_model.tcl,timing_model_place_$*)
+	$(PYTHON) flow/view_input_slew.py $@ --limit 320
 
 build/ime_slice/views_grt/abstract.stamp: build/ime_slice/5_grt.odb flow/abstract.tcl \
-        flow/timing_model.tcl constraints/ime_slice_func.sdc $(call common_tcl,ime_slice) FORCE
+        flow/timing_model.tcl flow/view_input_slew.py constraints/ime_slice_func.sdc $(call common_tcl,ime_slice) FORCE
 	@mkdir -p $(@D)
 	$(stamp)
 
@@ -234,6 +235,7 @@ build/ime_slice/views_grt/ime_slice.lef: build/ime_slice/views_grt/abstract.stam
 build/ime_slice/views_grt/ime_slice_%.lib: build/ime_slice/views_grt/abstract.stamp
 	export CORNER=$(shell echo $* | tr a-z A-Z) ABSTRACT_SOURCE=5_grt VIEW_DIR=$(@D); \
 	    $(call run_openroad,ime_slice,flow/timing_model.tcl,timing_model_grt_$*)
+	$(PYTHON) flow/view_input_slew.py $@ --limit 320
 
 build/ime_slice/abstract.stamp: build/ime_slice/6_final.odb build/ime_slice/6_final.spef flow/abstract.tcl \
         flow/timing_model.tcl flow/view_input_slew.py constraints/ime_slice_func.sdc $(call common_tcl,ime_slice) FORCE
@@ -246,9 +248,11 @@ build/ime_slice/ime_slice.lef: build/ime_slice/abstract.stamp build/ime_slice/vi
 	export ABSTRACT_SOURCE=6_final VIEW_DIR=$(@D); $(call run_openroad,ime_slice,flow/abstract.tcl,abstract)
 	diff <(sed '/^  OBS/,/^  END/d' build/ime_slice/views_place/ime_slice.lef) <(sed '/^  OBS/,/^  END/d' $@)
 
-# The final views carry the kit's 320 ps slew limit on the slice's data
-# inputs, which the timing model leaves out: the top drove them at up to
-# 465 ps with no check at either level (runs/extraction_correlation_1.rst).
+# Every view carries the kit's 320 ps slew limit on the slice's data inputs,
+# which the timing model leaves out: the top drove them at up to 465 ps with
+# no check at either level (runs/extraction_correlation_1.rst). On views
+# without it, the top's placement and global-route repair left the slices'
+# scan inputs at up to 1.29 ns (run anteater_ime signoff 6).
 build/ime_slice/ime_slice_%.lib: build/ime_slice/abstract.stamp
 	export CORNER=$(shell echo $* | tr a-z A-Z) ABSTRACT_SOURCE=6_final VIEW_DIR=$(@D); \
 	    $(call run_openroad,ime_slice,flow/timing_model.tcl,timing_model_$*)
