@@ -3,6 +3,104 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Far sinks of the leaf buffers
+# ----------------------------------------------------------------------------
+# The tree builder's clusters keep a few sinks far from their leaf buffer:
+# in make signoff 5, clkbuf_leaf_26_u_crossbar.engine_b_clk drove fifteen
+# registers within 16 um and lane_word_b[453] 72 um away, whose clock slew
+# then read 99.9 ps at TT against sign-off's 60 ps; seven more pins of three
+# leaves were over (run anteater_ime signoff 6). A register further than
+# leaf_reach from its leaf buffer moves to the nearest leaf of the same tree
+# (same root below the gate or port) whose input arrives within
+# leaf_arrival_window at SS and that has room under leaf_fanout_limit.
+proc leaf_domain {net} {
+    # The tree's own buffers are named clkbuf_*; the net above the topmost
+    # one is the tree's root.
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc leaf_distance {a b} {
+    return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / 1000.0}]
+}
+
+set block  [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input  [[$inst findITerm A] getNet]
+    dict set leaves [$inst getName] [dict create \
+        net      $output \
+        domain   [leaf_domain $input] \
+        location [$inst getLocation] \
+        arrival  [get_property [get_pins [$inst getName]/A] arrival_max_rise] \
+        fanout   [llength [leaf_sinks $output]]]
+}
+set moved 0
+set far   0
+dict for {name leaf} $leaves {
+    foreach iterm [leaf_sinks [dict get $leaf net]] {
+        set location [[$iterm getInst] getLocation]
+        set reach    [leaf_distance $location [dict get $leaf location]]
+        if {$reach <= $leaf_reach} {
+            continue
+        }
+        set best ""
+        set best_reach [expr {$reach - $leaf_gain}]
+        dict for {other candidate} $leaves {
+            if {$other eq $name
+                || [dict get $candidate domain] ne [dict get $leaf domain]
+                || [dict get $candidate fanout] >= $leaf_fanout_limit
+                || abs([dict get $candidate arrival] - [dict get $leaf arrival]) > $leaf_arrival_window} {
+                continue
+            }
+            set candidate_reach [leaf_distance $location [dict get $candidate location]]
+            if {$candidate_reach < $best_reach} {
+                set best $other
+                set best_reach $candidate_reach
+            }
+        }
+        if {$best eq ""} {
+            incr far
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [dict get $leaves $best net]
+        dict set leaves $best fanout [expr {[dict get $leaves $best fanout] + 1}]
+        dict set leaves $name fanout [expr {[dict get $leaves $name fanout] - 1}]
+        dict set leaf fanout [dict get $leaves $name fanout]
+        puts [format "cts: %s from %s (%.1f um) to %s (%.1f um)" \
+            [[$iterm getInst] getName] $name $reach $best $best_reach]
+        incr moved
+    }
+}
+puts "cts: $moved far sinks moved to a nearer leaf, $far left where they were"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Late clock for engine A's lane registers
 # ----------------------------------------------------------------------------
 # The far banks' read data reach engine A's lane registers last (u_slice_b0
@@ -76,6 +174,11 @@ foreach {gate_name lateness} $late_gates {
 # to mend clock-gate enables, which left the slices' registers 190 ps behind
 # the top's. Every buffer and delay cell that drives a clock net is held. The
 # clock gates stay free, since repair buffers their enables.
+# global_connect skips a held cell, so the tree's cells are tied to the
+# supplies first: in make signoff 5, 1,238 clock cells held before any later
+# global_connect reached them had their supply pins on no net (run
+# anteater_ime signoff 6).
+global_connect
 set held 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {

@@ -17,6 +17,14 @@ set cts_cluster_diameter 40
 set gate_clone_limit     200
 set gate_cluster_size    16
 set gate_cluster_span    40.0
+# Sinks further than leaf_reach (um) from their leaf buffer move to a leaf of
+# the same tree at least leaf_gain nearer, whose input arrives within
+# leaf_arrival_window (ps) and that drives fewer than leaf_fanout_limit
+# registers (flow/cts_anteater_ime.tcl).
+set leaf_reach           20.0
+set leaf_gain            5.0
+set leaf_arrival_window  10.0
+set leaf_fanout_limit    20
 # Gates whose registers are clocked late on purpose, and by how much after the
 # registers' mean at SS (flow/cts_anteater_ime.tcl)
 set late_gates           {u_crossbar.u_port_gate.u_cell 30.0}
