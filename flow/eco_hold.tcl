@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_hold.tcl : slew and hold repair on the routed top
+# eco_hold.tcl : slew, hold and setup repair on the routed top
 # ============================================================================
 
 source flow/settings_$::env(LEVEL).tcl
@@ -111,6 +111,18 @@ for {set pass 0} {$pass < 3} {incr pass} {
         incr added
     }
 }
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Setup by sizing
+# ----------------------------------------------------------------------------
+# The threshold swaps leave paths whose cells are already in the fastest
+# flavour: the crossbar's lane_word_a[571] missed by 4.9 ps at SS behind an
+# AO21x1 that drove 17.9 fF at 205 ps of slew (run anteater_ime signoff 6).
+# Such cells are sized up here; their nets are routed again with the rest.
+repair_timing -setup -setup_margin $eco_setup_margin \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
