@@ -89,5 +89,6 @@ typical-only timing view are estimates.
    anteater_ime place 6    7f95ef3  placement  +3.6    0       n/a      n/a       n/a     141,371 die   make_signoff_5.rst
    anteater_ime route 5    ec128c4  route      -70.3   n/a     -7.5     n/a       0       n/a           make_signoff_5.rst
    handoff 1               56f84ab  hand-off   -43.3   n/a     -10.4    n/a       n/a     n/a           handoff_1.rst
+   anteater_ime signoff 6  cdde3de  GDS        -4.9    -7.2    -1.9     n/a       0       140,552 core  anteater_ime_signoff_6.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 
