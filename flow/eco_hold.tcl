@@ -32,10 +32,20 @@ set_false_path -from [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
 
+# Each cell's master and the net on each of its pins, to find afterwards
+# every cell that a repair changed, resized or rewired.
+proc cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] $pins]
+}
 set block  [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [cell_state $inst]
 }
 global_route -start_incremental
 
@@ -114,42 +124,60 @@ for {set pass 0} {$pass < 3} {incr pass} {
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
-# Setup by sizing
+# Setup by sizing and buffering
 # ----------------------------------------------------------------------------
 # The threshold swaps leave paths whose cells are already in the fastest
 # flavour: the crossbar's lane_word_a[571] missed by 4.9 ps at SS behind an
 # AO21x1 that drove 17.9 fF at 205 ps of slew (run anteater_ime signoff 6).
-# Such cells are sized up here; their nets are routed again with the rest.
-repair_timing -setup -setup_margin $eco_setup_margin \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Such cells are sized up, buffered, cloned or have their inputs swapped
+# here; every net on a cell whose master or connections changed is routed
+# again with the rest. Buffer removal is left out: it would undo the slew
+# repair above.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
-# Only new and resized cells may move, and every net on such a cell is routed
-# again.
+# Only new and resized cells may move. Every net on a new, resized or rewired
+# cell is routed again, under its old name as well as its new one.
 set locked  {}
 set changed 0
+set rewired 0
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    set name  [$inst getName]
+    set state [cell_state $inst]
+    if {[dict exists $before $name]} {
+        set old [dict get $before $name]
+        if {$old eq $state} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+            continue
         }
-        continue
+        foreach {pin net} [lindex $old 1] {
+            lappend touched $net
+        }
+        if {[lindex $old 0] eq [lindex $state 0]} {
+            # Same master, other nets: it stays where it is.
+            incr rewired
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            incr changed
+        }
+    } else {
+        incr changed
     }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend touched [$net getName]
-        }
+    foreach {pin net} [lindex $state 1] {
+        lappend touched $net
     }
 }
-puts "eco_hold: $added delay cells, $changed cells added or resized in all"
+puts "eco_hold: $added delay cells, $changed cells added or resized, $rewired rewired"
 detailed_placement -max_displacement $legalize_displacement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -158,8 +186,11 @@ check_placement -verbose
 global_route -end_incremental
 
 foreach name [lsort -unique $touched] {
+    if {$name eq ""} {
+        continue
+    }
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
