@@ -101,6 +101,210 @@ puts "cts: $moved far sinks moved to a nearer leaf, $far left where they were"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Scan chains in clock order
+# ----------------------------------------------------------------------------
+# The chains were stitched by location at placement, across clock gates and
+# leaves, and each hop between two leaves of different insertion delay is a
+# hold path: of the 3,713 hold buffers after the tree of make signoff 6,
+# 2,854 drove a scan input and 426 more stood in chains of them. With the
+# tree built, each chain keeps its flops and its length, and is walked again
+# leaf by leaf: the leaves of one tree (below one gate or port) first, each
+# next leaf the nearest, and within a leaf from flop to nearest flop. Every
+# hop stays QN to SI, so the chain's inversions are unchanged. Buffers left
+# driving nothing are removed. Tried on make signoff 6's repaired tree: leaf
+# changes along the chains fell from 6,826 to 1,891 and the hops grew from
+# 32,956 to 38,028 um; 2,908 buffers fell out, and the repair then needed 374
+# hold buffers, with setup at +0.13 ps and hold at +5.02 ps.
+proc scan_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# The scan input or port that the net reaches through buffers only
+proc scan_target {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            return [list port $bterm $net]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [list flop $iterm $net]
+        }
+        if {[scan_buffer $inst]} {
+            set found [scan_target [[$inst findITerm Y] getNet]]
+            if {$found ne ""} {
+                # The first pin of the path on this net
+                return [list [lindex $found 0] [lindex $found 1] $net $iterm]
+            }
+        }
+    }
+    return ""
+}
+
+proc scan_remove_dangling {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            return 0
+        }
+    }
+    if {[llength [$net getBTerms]] || $driver eq "" || ![scan_buffer $driver]} {
+        return 0
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    return [expr {1 + [scan_remove_dangling $input]}]
+}
+
+proc scan_leaf {flop} {
+    return [[[$flop findITerm CLK] getNet] getName]
+}
+
+proc scan_hpwl {flops} {
+    set total 0.0
+    for {set k 1} {$k < [llength $flops]} {incr k} {
+        set total [expr {$total + [leaf_distance [[lindex $flops [expr {$k - 1}]] getLocation] \
+                                                 [[lindex $flops $k] getLocation]]}]
+    }
+    return $total
+}
+
+proc scan_transitions {flops} {
+    set count 0
+    for {set k 1} {$k < [llength $flops]} {incr k} {
+        if {[scan_leaf [lindex $flops [expr {$k - 1}]]] ne [scan_leaf [lindex $flops $k]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# The leaf's tree: the net above its topmost clkbuf_ buffer
+proc scan_tree {flop} {
+    return [leaf_domain [[$flop findITerm CLK] getNet]]
+}
+
+set removed 0
+set before_transitions 0
+set after_transitions  0
+set before_length 0.0
+set after_length  0.0
+set chain_count 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+        continue
+    }
+    # Only the top's own chains end on its scan_out port; the others enter a
+    # slice.
+    set flops {}
+    set net [$bterm getNet]
+    set step [scan_target $net]
+    if {$step eq "" || [lindex $step 0] ne "flop"} {
+        continue
+    }
+    # The first flop keeps the net that drives its scan input now, behind
+    # the port's buffer.
+    set entry [[lindex $step 1] getNet]
+    set exit  ""
+    while {1} {
+        if {[lindex $step 0] eq "port"} {
+            set exit $step
+            break
+        }
+        set flop [[lindex $step 1] getInst]
+        if {![regexp {^SDFH} [[$flop getMaster] getName]]} {
+            error "scan: chain $chain reaches [$flop getName], not a scan flop"
+        }
+        lappend flops $flop
+        set step [scan_target [[$flop findITerm QN] getNet]]
+        if {$step eq ""} {
+            error "scan: chain $chain ends at [$flop getName] without its port"
+        }
+    }
+    if {[[lindex $exit 1] getName] ne "scan_out\[$chain\]"} {
+        error "scan: chain $chain ends at [[lindex $exit 1] getName]"
+    }
+
+    # New order: tree by tree, leaf by nearest leaf, flop by nearest flop.
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [scan_leaf $flop] $flop
+    }
+    set order    {}
+    set position [[lindex $flops 0] getLocation]
+    set tree     [scan_tree [lindex $flops 0]]
+    while {[dict size $groups] > 0} {
+        set best ""
+        set best_cost 0
+        dict for {leaf members} $groups {
+            set near [lindex [lsort -real -index 0 [lmap member $members {
+                list [leaf_distance $position [$member getLocation]] $member}]] 0 0]
+            # A leaf of another tree counts as far as the die is wide.
+            set cost [expr {$near + ([scan_tree [lindex $members 0]] eq $tree ? 0 : 1e6)}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $leaf
+                set best_cost $cost
+            }
+        }
+        set members [dict get $groups $best]
+        dict unset groups $best
+        set tree [scan_tree [lindex $members 0]]
+        while {[llength $members] > 0} {
+            set next [lindex [lsort -real -index 0 [lmap member $members {
+                list [leaf_distance $position [$member getLocation]] $member}]] 0 1]
+            lappend order $next
+            set position [$next getLocation]
+            set members [lsearch -all -inline -not -exact $members $next]
+        }
+    }
+
+    incr before_transitions [scan_transitions $flops]
+    incr after_transitions  [scan_transitions $order]
+    set before_length [expr {$before_length + [scan_hpwl $flops]}]
+    set after_length  [expr {$after_length + [scan_hpwl $order]}]
+
+    # Rewire: the old scan-input nets are kept to remove their buffers.
+    set old_nets {}
+    set previous $entry
+    foreach flop $order {
+        set si [$flop findITerm SI]
+        lappend old_nets [[$si getNet] getName]
+        $si disconnect
+        $si connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    set exit_pin [lindex $exit end]
+    if {[llength $exit] == 3} {
+        # The port sits on the last flop's output net itself.
+        set exit_pin [lindex $exit 1]
+    }
+    lappend old_nets [[$exit_pin getNet] getName]
+    $exit_pin disconnect
+    $exit_pin connect $previous
+    # By name, since removing one buffer can remove the net of the next.
+    foreach name [lsort -unique $old_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            incr removed [scan_remove_dangling $net]
+        }
+    }
+    incr chain_count
+}
+puts [format "scan: %d chains in clock order, leaf changes %d to %d, hops %.0f to %.0f um, %d buffers removed" \
+    $chain_count $before_transitions $after_transitions $before_length $after_length $removed]
+if {$chain_count == 0} {
+    error "scan: no chain of the top's own found"
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Late clock for engine A's lane registers
 # ----------------------------------------------------------------------------
 # The far banks' read data reach engine A's lane registers last (u_slice_b0
