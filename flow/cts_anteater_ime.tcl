@@ -233,8 +233,11 @@ foreach bterm [$block getBTerms] {
     }
 
     # New order: tree by tree, leaf by nearest leaf, flop by nearest flop.
+    # The last flop stays last: a chain must not end on a synchronizer's
+    # first stage (sign-off's crossing check fails it), and the stitch's last
+    # flop passed that check.
     set groups {}
-    foreach flop $flops {
+    foreach flop [lrange $flops 0 end-1] {
         dict lappend groups [scan_leaf $flop] $flop
     }
     set order    {}
@@ -264,6 +267,7 @@ foreach bterm [$block getBTerms] {
             set members [lsearch -all -inline -not -exact $members $next]
         }
     }
+    lappend order [lindex $flops end]
 
     incr before_transitions [scan_transitions $flops]
     incr after_transitions  [scan_transitions $order]
