@@ -2,6 +2,57 @@
 # cts_anteater_ime.tcl : top clock steps ahead of timing repair
 # ============================================================================
 
+# Manhattan distance in um of two points in database units
+proc leaf_distance {a b} {
+    return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / 1000.0}]
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers at their pins
+# ----------------------------------------------------------------------------
+# The placer draws each port's buffer to the logic it serves, so the 339
+# south-edge ports reached the band through 130 um of the channel between
+# the slices on the port's own wire, which no repair buffers: input197/A
+# read 391.8 ps and output357/Y 402.3 ps at SS at sign-off (run anteater_ime
+# signoff 6). A port buffer further than port_buffer_reach from its pin moves
+# to the pin, and the repair at global route then buffers the channel on a
+# net that a cell drives. The legalization after the tree's repair places it.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set moved_ports 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(input|output)\d+$} [$inst getName]]
+        || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set bterm ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]] == 1} {
+            set bterm [lindex [$net getBTerms] 0]
+        }
+    }
+    if {$bterm eq ""} {
+        continue
+    }
+    set pin  [[lindex [$bterm getBPins] 0] getBBox]
+    set x    [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y    [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box  [$inst getBBox]
+    set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[leaf_distance $here [list $x $y]] <= $port_buffer_reach} {
+        continue
+    }
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    incr moved_ports
+}
+puts "cts: $moved_ports port buffers moved to their pins"
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Far sinks of the leaf buffers
 # ----------------------------------------------------------------------------
@@ -40,9 +91,6 @@ proc leaf_sinks {net} {
     return $sinks
 }
 
-proc leaf_distance {a b} {
-    return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / 1000.0}]
-}
 
 set block  [ord::get_db_block]
 set leaves {}

@@ -25,6 +25,9 @@ set leaf_reach           20.0
 set leaf_gain            5.0
 set leaf_arrival_window  10.0
 set leaf_fanout_limit    20
+# Port buffers further than this (um) from their pin move to it
+# (flow/cts_anteater_ime.tcl).
+set port_buffer_reach    20.0
 # Gates whose registers are clocked late on purpose, and by how much after the
 # registers' mean at SS (flow/cts_anteater_ime.tcl)
 set late_gates           {u_crossbar.u_port_gate.u_cell 30.0}
