@@ -617,7 +617,12 @@ inputs (``bank_enable``, ``bank_write``, ``lane_load`` and ``lane_cur_load``)
 enable the clock gates of their own port registers. A gate is clocked about
 200 ps ahead of the registers behind it, so these inputs get 50% outside,
 444.4 ps. In the shift mode every port gets 6.0 ns. The budgets are to be derived again
-once from flat timing.
+once from flat timing: for each port group, the worst arrival and required
+time over all eight placements at SS and FF in both modes, with a margin of
+10 ps on each side. The margin covers the difference between a slice timed
+alone and timed in place, where hold inside a block has read 4 to 6 ps worse,
+and the change of the top's wires once the slices are rebuilt to the new
+budgets.
 
 7.4 Cycle budget
 ----------------
