@@ -11,13 +11,15 @@ comparator and registers: 16 SRAMs in all.
 The design is **not signed off**. The slice `ime_slice` is: its sign-off
 ends `SIGNOFF PASS` with 28 checks (run ime_slice signoff 5 of make signoff
 5, flow of commit `7d72870`, sign-off on `a1bd389`). The top `anteater_ime`
-of that build was routed to 0 violations (setup -70.3 ps, hold -7.5 ps on
-its extracted wires, before repair), but its repair, GDS and sign-off did
-not run in that build. Its last signed figures are those of make signoff 4:
-setup -43.3 ps, hold at FF -10.4 ps, static IR drop over the slices 1.72%
-against 1.5%, and slews open. In make signoff 5 its clock tree met setup
-(-0.16 ps) and global route met setup and hold with no overflow (run
-anteater_ime cts 8).
+was last judged by sign-off in run anteater_ime signoff 6: make signoff 5's
+routed top with only the threshold swaps as its routed repair
+(runs/anteater_ime_signoff_6.rst). It read setup -4.9 ps at SS on 2
+endpoints, hold -1.85 ps at FF on 4, 550 pins over the slew limit (456 of
+them slice inputs), 8 clock pins over 60 ps, and the supplies of 1,238 clock
+cells unconnected, so IR drop was not judged; drc, lvs, routing, mutants and
+20 more checks passed. The fixes of those causes are in the flow, and make
+signoff 6 is built with them (flow of commit `31720e0`; records follow in
+`runs/` as its stages end).
 
 ![ime_slice routed](runs/ime_slice_routed.png)
 
@@ -35,24 +37,24 @@ are power and IR drop.
 |---|---|---|---|
 | Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +8.2 ps at SS | ime_slice signoff 5, runs/make_signoff_5.rst |
 | Hold, slice | no negative slack | met: +7.7 ps at FF, +16.8 ps at SS | ime_slice signoff 5 |
-| Core clock, top | 888.9 ps | setup -43.3 ps at SS, 31 endpoints, from `u_slice_b0/bank_rdata` through the crossbar; flat timing -152.3 ps | anteater_ime signoff 3, own checks 4 |
-| Hold, top | no negative slack | -10.4 ps at FF, 35 endpoints, worst from `scan_in[9]` into a slice; flat -20.1 ps at FF | anteater_ime signoff 3, own checks 4 |
+| Core clock, top | 888.9 ps | setup -4.9 ps at SS, 2 endpoints, `u_slice_b0/bank_rdata[139]` to `lane_word_a[571]`; flat timing -42.5 ps on make signoff 4's netlists | anteater_ime signoff 6, flat timing 2 |
+| Hold, top | no negative slack | -1.85 ps at FF, 4 endpoints, `u_refill.tail_entry[23]` to `refill_code[23]`; flat -20.1 ps on make signoff 4's netlists | anteater_ime signoff 6, flat timing 2 |
 | Sustained cycles per macroblock | at most 570 | 544 | bench `test=workload`, both sign-off runs |
 | Read latency, every bank | same, at most 8 | 5 from every bank to engine A | own checks 4 |
 | Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | own checks 4 |
 | Slice cells | planned 24,000, bar 72,000 | 35,733 at synthesis, 42,837 routed (taps included) | ime_slice signoff 5 |
-| Top cells, own | planned 16,000, bar 48,000 | 40,169 at synthesis, 58,736 routed (taps included) | anteater_ime signoff 3 |
+| Top cells, own | planned 16,000, bar 48,000 | 40,169 at synthesis, 55,198 routed (taps included) | anteater_ime signoff 6 |
 | Slice utilization | 54% (routed) | 53.2%, at a setting of 0.538 | make signoff 5 |
 | Outline | 4:3, goal at most 141,400 um2 | 434.16 by 325.62 um, 141,371 um2, placed | make signoff 5 |
 | Channels and spine | at most 12 um | widest 11.88 um in both rows | own checks 4 |
 | Engine separation, pins | A west, B east; south pin order | pass | own checks 4 |
 | Top global-route overflow | 0 | 0 | anteater_ime grt 6 |
 | DRC, LVS, routing, slice | clean | pass | ime_slice signoff 5 |
-| DRC, LVS, routing, top | clean | pass | anteater_ime signoff 3 |
+| DRC, LVS, routing, top | clean | pass (drc on 291 of 1,452 windows) | anteater_ime signoff 6 |
 | SLVT share | at most 32% | 0.5% slice, 1.9% top | final reports of make signoff 4 |
 | Static IR drop, slice | 0.5% | 0.38% at 26.0 mW | ime_slice signoff 5 |
-| Static IR drop, top | 1.5% | 1.63% VDD, 1.72% VSS at 235.6 mW, worst over the slices | anteater_ime signoff 3, rerun |
-| Slews | Liberty's limits | slice: none over the limit, clock pins up to 47.5 ps (ime_slice signoff 5); top: 36 pins at SS (worst 518.0 ps), 16 clock pins up to 159.2 ps at TT (anteater_ime signoff 3) | as named |
+| Static IR drop, top | 1.5% | not judged in signoff 6 (clock cells without supply); 1.63% VDD, 1.72% VSS at 235.6 mW in signoff 3 | anteater_ime signoff 3 |
+| Slews | Liberty's limits | slice: none over the limit, clock pins up to 47.5 ps (ime_slice signoff 5); top: 550 pins at SS (456 slice inputs, worst 1,292 ps), 8 clock pins up to 99.9 ps at TT | ime_slice signoff 5, anteater_ime signoff 6 |
 | Line and branch coverage | 90% | slice 100% and 100%, top 100% and 98.6% | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 of 30 and 15 of 20 (5 survivors); top 29 of 30 and 17 of 20 (4 survivors) | sign-off `mutants`; runs/mutants_1.rst, runs/mutants_2.rst |
 | Scan shift, every chain | passes | slice 4 chains, flat top 40 chains | own checks 4 |
@@ -61,7 +63,7 @@ are power and IR drop.
 
 Figures below come from the records in `runs/`, each of which names its
 commit. The slice's runs are in runs/make_signoff_5.rst, the top's last
-sign-off in runs/make_signoff_4.rst.
+sign-off in runs/anteater_ime_signoff_6.rst.
 
 Closed in this state:
 - Specification, interface specification, integration notes and review
@@ -77,8 +79,10 @@ Closed in this state:
   reading the SPEF once, which left the FF corner with less wire
   capacitance than the file (runs/extraction_correlation_1.rst). Each
   corner now reads it.
-- Top layout of make signoff 4: routing, drc, lvs, parasitics, macros,
-  grid, power, equivalence and the clock skew at the ports pass in sign-off.
+- Top layout of make signoff 5 with threshold swaps only (run anteater_ime
+  signoff 6): routing, drc, lvs, parasitics, macros, power, equivalence,
+  crossings, bench, gate simulation, mutants and the constraint checks pass
+  in sign-off.
 - Top clock tree (run anteater_ime cts 8): the repair no longer speeds up
   the clock branch that holds the top's registers to the slices' insertion,
   which had left the slices' registers 190 ps behind the top's in make
@@ -95,39 +99,39 @@ Closed in this state:
   the hand-off netlist and SPEF, gives sign-off's worst setup and hold slack
   within 0.05 ps at both levels. The views of a level that is not signed off
   say so in the folder's README.
-- CI: `.ci/run` passed on a clean clone of commit `30dbb76` in 540 s, with
-  an empty HOME. It has not been run since the unit tests joined it.
+- CI: `.ci/run` passed on a clean clone of commit `5c57560` in 527 s, with
+  an empty HOME, unit tests included.
 
 Open:
-- The top of make signoff 5 was routed (0 violations after 24 iterations
-  and 5 h 11 min, against 10 and 1 h 42 min before) but not repaired or
-  signed off. Its figures below are those of make signoff 4.
-- Top setup -43.3 ps at SS on 31 endpoints, from the slices' `bank_rdata`
-  through the crossbar to the engine A lane words (make signoff 4), caused
-  by the clock offset named above.
-- Top hold -10.4 ps at FF on 35 endpoints (make signoff 4). The top's repair
-  after routing now adds hold delay cells and mends slews on the extracted
-  wires, with an incremental route restarted after a pin without access
-  point (`flow/eco_hold.tcl`, `flow/eco_route.sh`). On make signoff 5's
-  routed top it placed 612 slew buffers and 53 delay cells, and its route
-  then failed on a broken net (`mb_data[101]`) and crashed
-  (runs/make_signoff_5.rst), so this repair does not yet work.
-- The top's tree still calls for 3,632 hold buffers, nearly all on scan
-  hops between clock groups, whose arrivals spread over about 50 ps at SS.
-- Top clock slews (make signoff 4): 16 clock pins of the refill's gated
-  trees up to 159.2 ps at TT against 60. Those gates are now cloned.
-- Top data slews (make signoff 4): 36 pins at SS, worst 518.0 ps, in the
-  band and the spine, partly from buffers that the setup repair at global
-  route removed after its slew repair (runs/extraction_correlation_1.rst).
+- Make signoff 6 is under way (flow of `31720e0`): both levels rebuilt, the
+  slice at the specification's 0.54. Its figures are not yet in.
+- Top setup -4.9 ps and hold -1.85 ps (anteater_ime signoff 6). The routed
+  repair now reads the routed database's own SPEF (its extraction in the
+  same session had dropped the router's min-area patches, which broke make
+  signoff 5's incremental route), puts hold delay cells along the path where
+  setup has room, and sizes and buffers for setup, with every changed cell's
+  nets routed again. In the flow's view of make signoff 5's top this gave
+  setup +5.03 ps and hold +4.91 ps before routing; the incremental route of
+  that repair has not yet run to its end.
+- Top slews (anteater_ime signoff 6): 456 slice inputs that the placement
+  and global-route views gave no limit (now given), and port wires through
+  the channel between the slices, whose buffers the placer drew to the band
+  (the next build moves them to their pins).
+- Top clock slews: 8 pins over 60 ps at TT on registers that the tree
+  builder's clusters left 40 to 72 um from their leaf; such registers now
+  move to a nearer leaf of the same tree (87 in make signoff 6).
+- Top grid: the tree's cells were held before their supplies were
+  connected; they are now connected first.
+- The top's tree calls for about 3,700 hold buffers, 2,854 of them on scan
+  inputs. The next build walks each chain again in clock order once the tree
+  is built, which on make signoff 6's tree left 374 hold buffers to add
+  (commit `e331334`, not in make signoff 6).
 - Top static IR drop 1.63% on VDD and 1.72% on VSS against 1.5% (make
   signoff 4), worst over the slices, with each slice's own power counted
-  (235.6 mW in all). Sign-off draws a slice's current from its M5 straps at
-  the slice's centre line, and 8 of the 11.4 mV lay on the 0.12 um strap
-  between that line and the next M8 stack. The top's M8 straps now come in
-  pairs around each slice row's centre line; the next sign-off judges it.
-  With the slice's 0.38%, VSS reads 2.10% for both levels against 2%.
-- The top's `levels` check was open while the slice's run was open. The
-  slice now passes, so it is judged again by the top's next sign-off.
+  (235.6 mW in all). The top's M8 straps now come in pairs around each
+  slice row's centre line, where sign-off draws a slice's current; no
+  sign-off has judged them yet. With the slice's 0.38%, VSS read 2.10% for
+  both levels against 2%.
 - Flat timing fails (run flat timing 2, on make signoff 4's routed
   netlists and sign-off's own parasitics). The run now refers the port
   budgets to the top's own registers, as the top's sign-off does, which took
@@ -139,15 +143,10 @@ Open:
 - The slice's port budgets are not yet rederived from flat timing. The
   tools exist (`flow/slice_budgets.py`, checked in `make flat-timing`), and
   their table for make signoff 4 is runs/flat_timing_2_budgets.rst, but
-  the specification sets no margin for the derivation yet.
+  the specification now sets the margin (10 ps on each side); the
+  derivation waits for a flat run on a repaired top.
 - The slice's utilization setting is 0.538 against the specification's
   0.54, routed 53.2% (pending `slice_utilization`).
-- The committed flow is that of the next build: the slice at the
-  specification's 0.54 with the 11.8% growth that make signoff 5 measured
-  (a core of about 13,240 um2, top 432 by 324 um), the extraction's comment
-  corrected and the SDC's guard for the hand-off views. The databases of
-  make signoff 5 come from the flow of commit `cdde3de`, and the next
-  `make signoff` rebuilds both levels.
 - Cell counts are above plan (slice 35,733 against 24,000, top 40,169
   against 16,000), inside sign-off's bar of 1.5 times the setting.
 - Four top mutants survive (runs/mutants_1.rst): a reference-row select
