@@ -167,10 +167,11 @@ proc scan_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-# The scan input or port that the net reaches through buffers only
-proc scan_target {net} {
+# The scan input, or the chain's own scan output port, that the net reaches
+# through buffers only. A functional output port behind a buffer is passed by.
+proc scan_target {net port} {
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[$bterm getName] eq $port} {
             return [list port $bterm $net]
         }
     }
@@ -183,7 +184,7 @@ proc scan_target {net} {
             return [list flop $iterm $net]
         }
         if {[scan_buffer $inst]} {
-            set found [scan_target [[$inst findITerm Y] getNet]]
+            set found [scan_target [[$inst findITerm Y] getNet] $port]
             if {$found ne ""} {
                 # The first pin of the path on this net
                 return [list [lindex $found 0] [lindex $found 1] $net $iterm]
@@ -253,7 +254,8 @@ foreach bterm [$block getBTerms] {
     # slice.
     set flops {}
     set net [$bterm getNet]
-    set step [scan_target $net]
+    set port "scan_out\[$chain\]"
+    set step [scan_target $net $port]
     if {$step eq "" || [lindex $step 0] ne "flop"} {
         continue
     }
@@ -271,7 +273,7 @@ foreach bterm [$block getBTerms] {
             error "scan: chain $chain reaches [$flop getName], not a scan flop"
         }
         lappend flops $flop
-        set step [scan_target [[$flop findITerm QN] getNet]]
+        set step [scan_target [[$flop findITerm QN] getNet] $port]
         if {$step eq ""} {
             error "scan: chain $chain ends at [$flop getName] without its port"
         }
