@@ -141,12 +141,17 @@ build/%/5_route.odb: build/%/route.stamp
 # threshold voltages. Swaps are chosen in one run (eco_swap.tcl) and made on
 # the routed database in a second (eco_apply.tcl), because the repair's
 # incremental route deletes the wires of the nets it touches. The top, whose
-# route takes 1 h 45 min, swaps and then adds hold delay cells whose nets
-# alone are routed again (eco_hold.tcl).
+# route takes 3 to 5 hours, only swaps: its repair with slew buffers, delay
+# cells and sizing (eco_hold.tcl) is routed by a detailed route in a session
+# of its own, which works through every region of the die as a first route
+# does (18,251 violations at 40% of its first pass on make signoff 5's top,
+# run anteater_ime eco 5), so it costs another full route. It runs with
+# TOP_ECO_ROUTE=1.
 eco_runs_ime_slice    := flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl
-eco_runs_anteater_ime := flow/eco_swap.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/eco_route.sh
+eco_runs_anteater_ime := flow/eco_swap.tcl flow/eco_apply.tcl \
+    $(if $(TOP_ECO_ROUTE),flow/eco_hold.tcl flow/eco_route.sh)
 eco_inputs_ime_slice    :=
-eco_inputs_anteater_ime := flow/eco_route.tcl
+eco_inputs_anteater_ime := $(if $(TOP_ECO_ROUTE),flow/eco_route.tcl)
 
 # The repair reads the routed slice's views: on the global-route views the
 # top's swaps left 22.9 ps of setup at sign-off where they saw 6.0 (run
