@@ -90,5 +90,7 @@ typical-only timing view are estimates.
    anteater_ime route 5    ec128c4  route      -70.3   n/a     -7.5     n/a       0       n/a           make_signoff_5.rst
    handoff 1               56f84ab  hand-off   -43.3   n/a     -10.4    n/a       n/a     n/a           handoff_1.rst
    anteater_ime signoff 6  cdde3de  GDS        -4.9    -7.2    -1.9     n/a       0       140,552 core  anteater_ime_signoff_6.rst
+   anteater_ime eco 5      31720e0  ECO        +5.0    n/a     +4.9     n/a       n/a     n/a           anteater_ime_eco_5.rst
+   ime_slice signoff 6     31720e0  GDS        +5.6    0       +7.2     n/a       0       13,242 core   make_signoff_6.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 
