@@ -9,8 +9,9 @@ SRAMs and one SAD lane each) and its own crossbar, sequencer, merges,
 comparator and registers: 16 SRAMs in all.
 
 The design is **not signed off**. The slice `ime_slice` is: its sign-off
-ends `SIGNOFF PASS` with 28 checks (run ime_slice signoff 5 of make signoff
-5, flow of commit `7d72870`, sign-off on `a1bd389`). The top `anteater_ime`
+ends `SIGNOFF PASS` (run ime_slice signoff 6 of make signoff 6, at the
+specification's 0.54, routed 53.8%; runs/make_signoff_6.rst), as it did in
+make signoff 5. The top `anteater_ime`
 was last judged by sign-off in run anteater_ime signoff 6: make signoff 5's
 routed top with only the threshold swaps as its routed repair
 (runs/anteater_ime_signoff_6.rst). It read setup -4.9 ps at SS on 2
@@ -35,26 +36,26 @@ are power and IR drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +8.2 ps at SS | ime_slice signoff 5, runs/make_signoff_5.rst |
-| Hold, slice | no negative slack | met: +7.7 ps at FF, +16.8 ps at SS | ime_slice signoff 5 |
+| Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +5.6 ps at SS | ime_slice signoff 6, runs/make_signoff_6.rst |
+| Hold, slice | no negative slack | met: +7.2 ps at FF, +14.5 ps at SS | ime_slice signoff 6 |
 | Core clock, top | 888.9 ps | setup -4.9 ps at SS, 2 endpoints, `u_slice_b0/bank_rdata[139]` to `lane_word_a[571]`; flat timing -42.5 ps on make signoff 4's netlists | anteater_ime signoff 6, flat timing 2 |
 | Hold, top | no negative slack | -1.85 ps at FF, 4 endpoints, `u_refill.tail_entry[23]` to `refill_code[23]`; flat -20.1 ps on make signoff 4's netlists | anteater_ime signoff 6, flat timing 2 |
 | Sustained cycles per macroblock | at most 570 | 544 | bench `test=workload`, both sign-off runs |
 | Read latency, every bank | same, at most 8 | 5 from every bank to engine A | own checks 4 |
 | Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | own checks 4 |
-| Slice cells | planned 24,000, bar 72,000 | 35,733 at synthesis, 42,837 routed (taps included) | ime_slice signoff 5 |
+| Slice cells | planned 24,000, bar 72,000 | 35,733 at synthesis, 42,878 routed (taps included) | ime_slice signoff 6 |
 | Top cells, own | planned 16,000, bar 48,000 | 40,169 at synthesis, 55,198 routed (taps included) | anteater_ime signoff 6 |
-| Slice utilization | 54% (routed) | 53.2%, at a setting of 0.538 | make signoff 5 |
+| Slice utilization | 54% (routed) | 53.8%, at a setting of 0.54 | make signoff 6, `make check-final-ime_slice` |
 | Outline | 4:3, goal at most 141,400 um2 | 434.16 by 325.62 um, 141,371 um2, placed | make signoff 5 |
 | Channels and spine | at most 12 um | widest 11.88 um in both rows | own checks 4 |
 | Engine separation, pins | A west, B east; south pin order | pass | own checks 4 |
 | Top global-route overflow | 0 | 0 | anteater_ime grt 6 |
-| DRC, LVS, routing, slice | clean | pass | ime_slice signoff 5 |
+| DRC, LVS, routing, slice | clean | pass | ime_slice signoff 6 |
 | DRC, LVS, routing, top | clean | pass (drc on 291 of 1,452 windows) | anteater_ime signoff 6 |
-| SLVT share | at most 32% | 0.5% slice, 1.9% top | final reports of make signoff 4 |
-| Static IR drop, slice | 0.5% | 0.38% at 26.0 mW | ime_slice signoff 5 |
+| SLVT share | at most 32% | 0.3% slice (make signoff 6), 1.8% top (anteater_ime signoff 6) | final reports |
+| Static IR drop, slice | 0.5% | 0.38% at 26.1 mW | ime_slice signoff 6 |
 | Static IR drop, top | 1.5% | not judged in signoff 6 (clock cells without supply); 1.63% VDD, 1.72% VSS at 235.6 mW in signoff 3 | anteater_ime signoff 3 |
-| Slews | Liberty's limits | slice: none over the limit, clock pins up to 47.5 ps (ime_slice signoff 5); top: 550 pins at SS (456 slice inputs, worst 1,292 ps), 8 clock pins up to 99.9 ps at TT | ime_slice signoff 5, anteater_ime signoff 6 |
+| Slews | Liberty's limits | slice: none over the limit (ime_slice signoff 6); top: 550 pins at SS (456 slice inputs, worst 1,292 ps), 8 clock pins up to 99.9 ps at TT | ime_slice signoff 6, anteater_ime signoff 6 |
 | Line and branch coverage | 90% | slice 100% and 100%, top 100% and 98.6% | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 of 30 and 15 of 20 (5 survivors); top 29 of 30 and 17 of 20 (4 survivors) | sign-off `mutants`; runs/mutants_1.rst, runs/mutants_2.rst |
 | Scan shift, every chain | passes | slice 4 chains, flat top 40 chains | own checks 4 |
@@ -145,8 +146,6 @@ Open:
   their table for make signoff 4 is runs/flat_timing_2_budgets.rst, but
   the specification now sets the margin (10 ps on each side); the
   derivation waits for a flat run on a repaired top.
-- The slice's utilization setting is 0.538 against the specification's
-  0.54, routed 53.2% (pending `slice_utilization`).
 - Cell counts are above plan (slice 35,733 against 24,000, top 40,169
   against 16,000), inside sign-off's bar of 1.5 times the setting.
 - Four top mutants survive (runs/mutants_1.rst): a reference-row select
