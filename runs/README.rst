@@ -92,5 +92,7 @@ typical-only timing view are estimates.
    anteater_ime signoff 6  cdde3de  GDS        -4.9    -7.2    -1.9     n/a       0       140,552 core  anteater_ime_signoff_6.rst
    anteater_ime eco 5      31720e0  ECO        +5.0    n/a     +4.9     n/a       n/a     n/a           anteater_ime_eco_5.rst
    ime_slice signoff 6     31720e0  GDS        +5.6    0       +7.2     n/a       0       13,242 core   make_signoff_6.rst
+   anteater_ime cts 9      d5b9b77  CTS        -9.6    n/a     +3.3     n/a       n/a     n/a           anteater_ime_cts_9.rst
+   anteater_ime grt 8      d5b9b77  GRT        -1.8    n/a     +5.0     0         n/a     115,285 cells anteater_ime_cts_9.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 
