@@ -100,7 +100,7 @@ Closed in this state:
   the hand-off netlist and SPEF, gives sign-off's worst setup and hold slack
   within 0.05 ps at both levels. The views of a level that is not signed off
   say so in the folder's README.
-- CI: `.ci/run` passed on a clean clone of commit `5c57560` in 527 s, with
+- CI: `.ci/run` passed on a clean clone of commit `40e0abc` in 529 s, with
   an empty HOME, unit tests included.
 
 Open:
