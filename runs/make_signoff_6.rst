@@ -56,5 +56,11 @@ clock tree         23 gates cloned to 236 copies; setup repair began at
                    3,713 hold buffers, 2,854 of them on scan inputs
 global route       setup -2.6 ps, hold -2.4 ps (470 endpoints left within
                    the margin), overflow 0
-route              first pass 39,027 violations; in progress
+route              39,027 violations after the first pass, 11,708 after the
+                   second, then 9,916, 1,318, 387, 233, 177 and
+                   78 after the seventh (about 3.5 h); the eighth pass held
+                   at 80% on one worker for more than 48 minutes
 =================  ==========================================================
+
+At this record's commit the top's route was still running; its repair,
+GDS and sign-off follow in this record when they end.

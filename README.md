@@ -104,16 +104,21 @@ Closed in this state:
   an empty HOME, unit tests included.
 
 Open:
-- Make signoff 6 is under way (flow of `31720e0`): both levels rebuilt, the
-  slice at the specification's 0.54. Its figures are not yet in.
-- Top setup -4.9 ps and hold -1.85 ps (anteater_ime signoff 6). The routed
-  repair now reads the routed database's own SPEF (its extraction in the
-  same session had dropped the router's min-area patches, which broke make
-  signoff 5's incremental route), puts hold delay cells along the path where
-  setup has room, and sizes and buffers for setup, with every changed cell's
-  nets routed again. In the flow's view of make signoff 5's top this gave
-  setup +5.03 ps and hold +4.91 ps before routing; the incremental route of
-  that repair has not yet run to its end.
+- Make signoff 6 is under way: the slice is rebuilt at the specification's
+  0.54 and signed off; the top's route was in its eighth pass (78
+  violations after the seventh) when this state was committed, so the top
+  of this build has no repair, GDS or sign-off yet (runs/make_signoff_6.rst).
+  Its routed repair is the threshold swaps alone (run anteater_ime eco 5).
+- Top setup -4.9 ps and hold -1.85 ps (anteater_ime signoff 6). The repair
+  with slew buffers, hold delay cells and sizing (`flow/eco_hold.tcl`) now
+  reads the routed database's own SPEF (its extraction in the same session
+  had dropped the router's min-area patches, which broke make signoff 5's
+  route) and routes again every net of a changed cell; in the flow's view of
+  make signoff 5's top it gave setup +5.03 ps and hold +4.91 ps. Its
+  detailed route, in a session of its own, reworks the whole die as a first
+  route does (3 to 5 hours at the top), so it is off by default
+  (`TOP_ECO_ROUTE=1`), and the misses are to be met before routing (run
+  anteater_ime eco 5).
 - Top slews (anteater_ime signoff 6): 456 slice inputs that the placement
   and global-route views gave no limit (now given), and port wires through
   the channel between the slices, whose buffers the placer drew to the band
@@ -123,10 +128,12 @@ Open:
   move to a nearer leaf of the same tree (87 in make signoff 6).
 - Top grid: the tree's cells were held before their supplies were
   connected; they are now connected first.
-- The top's tree calls for about 3,700 hold buffers, 2,854 of them on scan
-  inputs. The next build walks each chain again in clock order once the tree
-  is built, which on make signoff 6's tree left 374 hold buffers to add
-  (commit `e331334`, not in make signoff 6).
+- The top's tree calls for 3,713 hold buffers in make signoff 6, 2,854 of
+  them on scan inputs. The next build walks each chain again in clock order
+  once the tree is built and moves port buffers to their pins: on make
+  signoff 6's placement its tree needed 1,001 hold buffers, and its global
+  route met hold (+5.01 ps) with setup at -1.84 ps and no overflow (run
+  anteater_ime cts 9, commit `d5b9b77`, not routed).
 - Top static IR drop 1.63% on VDD and 1.72% on VSS against 1.5% (make
   signoff 4), worst over the slices, with each slice's own power counted
   (235.6 mW in all). The top's M8 straps now come in pairs around each
