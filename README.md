@@ -19,8 +19,8 @@ endpoints, hold -1.85 ps at FF on 4, 550 pins over the slew limit (456 of
 them slice inputs), 8 clock pins over 60 ps, and the supplies of 1,238 clock
 cells unconnected, so IR drop was not judged; drc, lvs, routing, mutants and
 20 more checks passed. The fixes of those causes are in the flow, and make
-signoff 6 is built with them (flow of commit `31720e0`; records follow in
-`runs/` as its stages end).
+signoff 6 is built with them (the top's repair, GDS and sign-off by commit
+`471df46`; runs/make_signoff_6.rst names the commit of each stage).
 
 ![ime_slice routed](runs/ime_slice_routed.png)
 
