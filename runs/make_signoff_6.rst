@@ -42,7 +42,10 @@ sign-off           ``SIGNOFF PASS ime_slice``, 27 checks (record in its
 =================  ==========================================================
 
 The sign-off ran early, out of the build's own order, into a folder of its
-own; ``make signoff`` runs it again.
+own, and again into the default folder (``SIGNOFF PASS``, 27 checks) while
+the top was still routing, so that the top's ``levels`` check reads this
+build's slice. The rest of the build follows ``make signoff``'s order
+without a third slice run.
 
 Top
 ---
@@ -59,7 +62,8 @@ global route       setup -2.6 ps, hold -2.4 ps (470 endpoints left within
 route              39,027 violations after the first pass, 11,708 after the
                    second, then 9,916, 1,318, 387, 233, 177 and
                    78 after the seventh (about 3.5 h); the eighth pass held
-                   at 80% on one worker for more than 48 minutes
+                   at 80% on one worker for more than 48 minutes and ended
+                   at 53
 =================  ==========================================================
 
 At this record's commit the top's route was still running; its repair,
