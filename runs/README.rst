@@ -94,5 +94,7 @@ typical-only timing view are estimates.
    ime_slice signoff 6     31720e0  GDS        +5.6    0       +7.2     n/a       0       13,242 core   make_signoff_6.rst
    anteater_ime cts 9      d5b9b77  CTS        -9.6    n/a     +3.3     n/a       n/a     n/a           anteater_ime_cts_9.rst
    anteater_ime grt 8      d5b9b77  GRT        -1.8    n/a     +5.0     0         n/a     115,285 cells anteater_ime_cts_9.rst
+   anteater_ime route 6    ccf6bf0  route      -104.3  n/a     -3.6     n/a       0       n/a           make_signoff_6.rst
+   anteater_ime signoff 7  471df46  GDS        -11.8   n/a     -3.6     n/a       n/a     139,153 core  make_signoff_6.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 

@@ -59,12 +59,37 @@ clock tree         23 gates cloned to 236 copies; setup repair began at
                    3,713 hold buffers, 2,854 of them on scan inputs
 global route       setup -2.6 ps, hold -2.4 ps (470 endpoints left within
                    the margin), overflow 0
-route              39,027 violations after the first pass, 11,708 after the
-                   second, then 9,916, 1,318, 387, 233, 177 and
-                   78 after the seventh (about 3.5 h); the eighth pass held
-                   at 80% on one worker for more than 48 minutes and ended
-                   at 53
+route              0 violations after 5 h 54 min (78 after the seventh
+                   pass; two later passes each held for 45 to 55 minutes by
+                   one worker); setup -104.3 ps, hold -3.56 ps before repair
+repair             threshold swaps: 97 drivers of slow pins to SLVT (2
+                   left), 169 cells slowed for hold; setup -11.2 ps, hold
+                   -3.6 ps in the flow's view
+final              88 slew, cap or fanout misses, 56,372 cells (taps
+                   included), core 139,152.7 um2, 83.0%, SLVT 0.8%
 =================  ==========================================================
 
-At this record's commit the top's route was still running; its repair,
-GDS and sign-off follow in this record when they end.
+Top sign-off (``signoff run signoff/anteater_ime.toml`` on ``471df46``), as
+far as it had run when this record was committed:
+
+============  ==========================================================
+Check         Result
+============  ==========================================================
+ir            passed: 0.96% on VDD, 1.04% on VSS (1.63% and 1.72% in make
+              signoff 4); the M8 straps paired over each slice row's centre
+              line carry the slices' current. With the slice's 0.38%, both
+              levels together stay under 2% on each rail.
+grid          passed
+slack         setup -11.8 ps at SS on 2 endpoints (``refill_data[93]`` to
+              ``refill_code[93]``); hold -3.56 ps at FF on 5
+              (``lane_word_a[86]`` into ``u_slice_a0/lane_word[86]``)
+electrical    88 pins over 320 ps at SS, worst 573.4 ps at ``_55913_/B1``
+              (550 in run anteater_ime signoff 6)
+clocks        3 clock pins over 60 ps at TT, worst 70.5 ps (8 up to 99.9)
+passed        placement, size, design, structure, crossings, macros, equiv,
+              bench, coverage, parasitics, corners, gatesim, power, rtl,
+              exceptions, constrained, sdc, routing, lvs
+not yet seen  mutants, drc, levels, record
+============  ==========================================================
+
+The pending row of ``ir`` is removed, since nothing fails under it.

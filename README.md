@@ -38,8 +38,8 @@ are power and IR drop.
 |---|---|---|---|
 | Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +5.6 ps at SS | ime_slice signoff 6, runs/make_signoff_6.rst |
 | Hold, slice | no negative slack | met: +7.2 ps at FF, +14.5 ps at SS | ime_slice signoff 6 |
-| Core clock, top | 888.9 ps | setup -4.9 ps at SS, 2 endpoints, `u_slice_b0/bank_rdata[139]` to `lane_word_a[571]`; flat timing -42.5 ps on make signoff 4's netlists | anteater_ime signoff 6, flat timing 2 |
-| Hold, top | no negative slack | -1.85 ps at FF, 4 endpoints, `u_refill.tail_entry[23]` to `refill_code[23]`; flat -20.1 ps on make signoff 4's netlists | anteater_ime signoff 6, flat timing 2 |
+| Core clock, top | 888.9 ps | setup -11.8 ps at SS, 2 endpoints, port `refill_data[93]` to `refill_code[93]`; flat timing -42.5 ps on make signoff 4's netlists | anteater_ime signoff 7 (make signoff 6), flat timing 2 |
+| Hold, top | no negative slack | -3.56 ps at FF, 5 endpoints, `lane_word_a[86]` into `u_slice_a0`; flat -20.1 ps on make signoff 4's netlists | anteater_ime signoff 7, flat timing 2 |
 | Sustained cycles per macroblock | at most 570 | 544 | bench `test=workload`, both sign-off runs |
 | Read latency, every bank | same, at most 8 | 5 from every bank to engine A | own checks 4 |
 | Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | own checks 4 |
@@ -54,8 +54,8 @@ are power and IR drop.
 | DRC, LVS, routing, top | clean | pass (drc on 291 of 1,452 windows) | anteater_ime signoff 6 |
 | SLVT share | at most 32% | 0.3% slice (make signoff 6), 1.8% top (anteater_ime signoff 6) | final reports |
 | Static IR drop, slice | 0.5% | 0.38% at 26.1 mW | ime_slice signoff 6 |
-| Static IR drop, top | 1.5% | not judged in signoff 6 (clock cells without supply); 1.63% VDD, 1.72% VSS at 235.6 mW in signoff 3 | anteater_ime signoff 3 |
-| Slews | Liberty's limits | slice: none over the limit (ime_slice signoff 6); top: 550 pins at SS (456 slice inputs, worst 1,292 ps), 8 clock pins up to 99.9 ps at TT | ime_slice signoff 6, anteater_ime signoff 6 |
+| Static IR drop, top | 1.5% | met: 0.96% VDD, 1.04% VSS, slices' power counted | anteater_ime signoff 7 (make signoff 6) |
+| Slews | Liberty's limits | slice: none over the limit (ime_slice signoff 6); top: 88 pins at SS (worst 573.4 ps), 3 clock pins up to 70.5 ps at TT | ime_slice signoff 6, anteater_ime signoff 7 |
 | Line and branch coverage | 90% | slice 100% and 100%, top 100% and 98.6% | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 of 30 and 15 of 20 (5 survivors); top 29 of 30 and 17 of 20 (4 survivors) | sign-off `mutants`; runs/mutants_1.rst, runs/mutants_2.rst |
 | Scan shift, every chain | passes | slice 4 chains, flat top 40 chains | own checks 4 |
@@ -104,11 +104,13 @@ Closed in this state:
   an empty HOME, unit tests included.
 
 Open:
-- Make signoff 6 is under way: the slice is rebuilt at the specification's
-  0.54 and signed off; the top's route was in its eighth pass (78
-  violations after the seventh) when this state was committed, so the top
-  of this build has no repair, GDS or sign-off yet (runs/make_signoff_6.rst).
-  Its routed repair is the threshold swaps alone (run anteater_ime eco 5).
+- Make signoff 6: the slice is signed off; the top was routed (0
+  violations, 5 h 54 min), repaired by threshold swaps and judged by
+  sign-off (run anteater_ime signoff 7, runs/make_signoff_6.rst): IR drop
+  and grid now pass (0.96% VDD, 1.04% VSS with the paired M8 straps), and
+  setup -11.8 ps, hold -3.56 ps, 88 slews and 3 clock slews stay open.
+  Its drc, mutants and the own checks after sign-off had not ended when
+  this state was committed.
 - Top setup -4.9 ps and hold -1.85 ps (anteater_ime signoff 6). The repair
   with slew buffers, hold delay cells and sizing (`flow/eco_hold.tcl`) now
   reads the routed database's own SPEF (its extraction in the same session
