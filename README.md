@@ -11,16 +11,12 @@ comparator and registers: 16 SRAMs in all.
 The design is **not signed off**. The slice `ime_slice` is: its sign-off
 ends `SIGNOFF PASS` (run ime_slice signoff 6 of make signoff 6, at the
 specification's 0.54, routed 53.8%; runs/make_signoff_6.rst), as it did in
-make signoff 5. The top `anteater_ime`
-was last judged by sign-off in run anteater_ime signoff 6: make signoff 5's
-routed top with only the threshold swaps as its routed repair
-(runs/anteater_ime_signoff_6.rst). It read setup -4.9 ps at SS on 2
-endpoints, hold -1.85 ps at FF on 4, 550 pins over the slew limit (456 of
-them slice inputs), 8 clock pins over 60 ps, and the supplies of 1,238 clock
-cells unconnected, so IR drop was not judged; drc, lvs, routing, mutants and
-20 more checks passed. The fixes of those causes are in the flow, and make
-signoff 6 is built with them (the top's repair, GDS and sign-off by commit
-`471df46`; runs/make_signoff_6.rst names the commit of each stage).
+make signoff 5. The top `anteater_ime` of make signoff 6 was routed, repaired by threshold
+swaps and judged by sign-off (run anteater_ime signoff 7,
+runs/make_signoff_6.rst): IR drop, grid, lvs, routing and 19 more checks
+pass; setup -11.8 ps at SS on 2 endpoints, hold -3.56 ps at FF on 5, 88
+slews and 3 clock slews over their limits stay open. Its drc and mutants
+had not ended when this state was committed.
 
 ![ime_slice routed](runs/ime_slice_routed.png)
 
