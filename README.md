@@ -22,7 +22,7 @@ had not ended when this state was committed.
 
 ![anteater_ime routed](runs/anteater_ime_routed.png)
 
-The top's picture is that of make signoff 4.
+Both pictures are of make signoff 6.
 
 ## Targets and results
 
