@@ -69,8 +69,10 @@ final              88 slew, cap or fanout misses, 56,372 cells (taps
                    included), core 139,152.7 um2, 83.0%, SLVT 0.8%
 =================  ==========================================================
 
-Top sign-off (``signoff run signoff/anteater_ime.toml`` on ``471df46``), as
-far as it had run when this record was committed:
+Top sign-off (``signoff run signoff/anteater_ime.toml`` on ``471df46``):
+``SIGNOFF FAIL anteater_ime``, 24 passed; failed ir (only its stale pending
+row, now removed) and record (setup figure moved from the recorded -43.3
+ps); open slack, clocks, electrical.
 
 ============  ==========================================================
 Check         Result
@@ -88,8 +90,8 @@ electrical    88 pins over 320 ps at SS, worst 573.4 ps at ``_55913_/B1``
 clocks        3 clock pins over 60 ps at TT, worst 70.5 ps (8 up to 99.9)
 passed        placement, size, design, structure, crossings, macros, equiv,
               bench, coverage, parasitics, corners, gatesim, power, rtl,
-              exceptions, constrained, sdc, routing, lvs
-not yet seen  mutants, drc, levels, record
+              exceptions, constrained, sdc, routing, lvs, mutants (4
+              survivors, as before), drc (291 of 1,452 windows), levels
 ============  ==========================================================
 
 The pending row of ``ir`` is removed, since nothing fails under it.

@@ -15,7 +15,8 @@ make signoff 5. The top `anteater_ime` of make signoff 6 was routed, repaired by
 swaps and judged by sign-off (run anteater_ime signoff 7,
 runs/make_signoff_6.rst): IR drop, grid, lvs, routing and 19 more checks
 pass; setup -11.8 ps at SS on 2 endpoints, hold -3.56 ps at FF on 5, 88
-slews and 3 clock slews over their limits stay open. Its drc and mutants
+slews and 3 clock slews over their limits stay open; drc, mutants and
+levels pass. The own checks after sign-off (flat timing, scan, hand-off)
 had not ended when this state was committed.
 
 ![ime_slice routed](runs/ime_slice_routed.png)
@@ -105,8 +106,8 @@ Open:
   sign-off (run anteater_ime signoff 7, runs/make_signoff_6.rst): IR drop
   and grid now pass (0.96% VDD, 1.04% VSS with the paired M8 straps), and
   setup -11.8 ps, hold -3.56 ps, 88 slews and 3 clock slews stay open.
-  Its drc, mutants and the own checks after sign-off had not ended when
-  this state was committed.
+  Its own checks after sign-off had not ended when this state was
+  committed.
 - Top setup -4.9 ps and hold -1.85 ps (anteater_ime signoff 6). The repair
   with slew buffers, hold delay cells and sizing (`flow/eco_hold.tcl`) now
   reads the routed database's own SPEF (its extraction in the same session
