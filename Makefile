@@ -52,10 +52,15 @@ endef
 # on 15 cores. A run repeats exactly only at the same thread count.
 threads_ime_slice    := 7
 threads_anteater_ime := 8
+# The top's detailed route runs after the slice's route has ended, with only
+# the slice's repair and views beside it, and takes most of a build: it gets
+# 12 threads.
+threads_route_ime_slice    := 7
+threads_route_anteater_ime := 12
 
 # OpenROAD reads a script as it runs it, so each run reads a copy of its own.
 run_openroad = cp $(2) build/$(1)/logs/$(3).tcl && \
-    LEVEL=$(1) BLOCK_VIEWS=$(or $(4),final) THREADS=$(threads_$(1)) $(OPENROAD) -no_splash -exit build/$(1)/logs/$(3).tcl 2>&1 \
+    LEVEL=$(1) BLOCK_VIEWS=$(or $(4),final) THREADS=$(or $(5),$(threads_$(1))) $(OPENROAD) -no_splash -exit build/$(1)/logs/$(3).tcl 2>&1 \
     | tee build/$(1)/logs/$(3).log > /dev/null
 
 # The report stage saves a picture, which needs the GUI, drawn off screen.
@@ -135,7 +140,7 @@ build/%/route.stamp: build/%/5_grt.odb flow/detail_route.tcl $$(call route_tcl,$
 	$(stamp)
 
 build/%/5_route.odb: build/%/route.stamp
-	$(call run_openroad,$*,flow/detail_route.tcl,5_route,grt)
+	$(call run_openroad,$*,flow/detail_route.tcl,5_route,grt,$(threads_route_$*))
 
 # The slice repairs and routes every wire again (eco.tcl), and then swaps
 # threshold voltages. Swaps are chosen in one run (eco_swap.tcl) and made on
