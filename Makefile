@@ -130,7 +130,7 @@ build/%/5_cts.odb: build/%/cts.stamp
 	$(call run_openroad,$*,flow/cts.tcl,5_cts,grt)
 
 build/%/grt.stamp: build/%/5_cts.odb flow/global_route.tcl constraints/%_func.sdc \
-        $$(call route_tcl,$$*) $$(wildcard flow/grt_$$*.tcl) FORCE
+        $$(call route_tcl,$$*) $$(wildcard flow/grt_$$*.tcl flow/grt_close_$$*.tcl) FORCE
 	$(stamp)
 
 build/%/5_grt.odb: build/%/grt.stamp

@@ -73,6 +73,7 @@ global_route -start_incremental
 detailed_placement -max_displacement $legalize_displacement
 file delete -force $build_dir/reports/grt_final.rpt
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_final.rpt
+source_level_step grt_close
 check_placement -verbose
 global_connect
 
