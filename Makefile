@@ -388,11 +388,12 @@ scan: build/ime_slice/6_final.v build/anteater_ime/6_final.v
 # Flat timing of the top and its eight slices in OpenSTA, both modes at SS and
 # FF, on the routed netlists and parasitics that sign-off writes for each
 # level. The slice port budgets are tabled and checked from the same sessions,
-# and the target fails if they are not met. No margin is set on rederived
-# budgets yet, so each proposal is the worst flat figure.
+# and the target fails if they are not met. Each proposal is the worst flat
+# figure with the specification's margin of 10 ps on each side (Anteater-IME
+# Design Specification, slice port budgets).
 flat_inputs = $(foreach level,ime_slice anteater_ime,build/signoff/$(level)/layout/final.v \
     $(foreach corner,SS FF,build/signoff/$(level)/parasitics/$(corner).spef))
-slice_budget_margin := 0
+slice_budget_margin := 10
 flat-timing: $(flat_inputs)
 	@status=0; \
 	FLAT_SIGNOFF=build/signoff FLAT_DIR=build/flat flow/flat_timing.sh || status=1; \

@@ -1,0 +1,83 @@
+.. ============================================================================
+.. make_signoff_7.rst : both levels from an empty build folder, next flow
+.. ============================================================================
+
+make signoff 7
+==============
+
+Both levels built from an empty build folder on a new machine, by the flow of
+commit ``a95c326`` up to the top's global route, which was stopped and run
+again by ``491be07``. The slice's stages ran at 7 threads, the top's at 8
+and its detailed route at 12 (pinned from ``a95c326``). The top's route
+shared the machine with the slice's route and repair for its first three
+hours, 19 threads on 15 cores, which slowed both.
+
+New in this build, against make signoff 6:
+
+- the top's clock tree walks each scan chain again in clock order once the
+  tree is built, and moves port buffers more than 20 um from their pin to it
+  (run anteater_ime cts 9);
+- the top's global route repairs setup and hold again after its last reroute
+  (``flow/grt_close_anteater_ime.tcl``, below).
+
+Slice
+-----
+
+=================  ==========================================================
+Stage              Result
+=================  ==========================================================
+placement          setup +30.0 ps (ideal clocks), 6,811 um2 of cells, 51%
+clock tree         setup +2.7 ps, hold +4.7 ps, 1,958 hold buffers
+global route       setup +0.03 ps, hold +5.6 ps, overflow 0
+route              0 violations, 1 h 38 min (51 min alone in make signoff 6)
+=================  ==========================================================
+
+The slice's stages up to its route gave the figures of make signoff 6, as
+they should from the same inputs at the same thread count.
+
+Top: clock tree and global route
+--------------------------------
+
+The clock tree (``a95c326``) cloned 23 gates to 179 copies, moved 151 port
+buffers to their pins and 66 far sinks to a nearer leaf (21 left), and walked
+the 8 chains again in clock order (clock leaf changes along the chains from
+6,838 to 1,740, hop wire from 30,978 to 37,466 um). Hold repair then added
+1,080 buffers (3,713 in make signoff 6). Setup after the tree -3.64 ps, hold
++3.31 ps.
+
+The first global route ended at setup -42.4 ps and hold -5.03 ps. Its setup
+repair had reached +0.01 ps, and the hold repair's two buffers, legalized,
+and the reroute of the touched nets took it to -42.4 ps on the paths from
+``rst_n`` to the reset pins of ``u_slice_a2`` and ``u_slice_a0``, whose new
+repair buffers had been timed on estimated wires. A fresh session on that
+database read -68.2 ps. The route that had started from it was stopped after
+15 minutes. Fix (``491be07``): after the last reroute, rounds of setup and
+hold repair, each legalized and rerouted, until both are met (at most
+three).
+
+=================  ==========================================================
+Round              Result (in the stage's session)
+=================  ==========================================================
+1                  setup -42.43 ps, hold -5.03 ps: 4 endpoints, 4 buffers,
+                   9 cells resized, 2 pin swaps
+2                  setup +0.14 ps, hold -6.00 ps
+3                  hold repair inserts nothing (RSZ-0064)
+fresh session      setup +0.1 ps, hold -2.8 ps at FF on one endpoint
+=================  ==========================================================
+
+The hold miss left is ``refill_data[106]`` into ``u_refill.tail_entry[106]``,
+whose clock (a clone of the refill tail gate) arrives 58 ps after the mean
+that the port's budget refers to; the path has 135.7 ps of setup room, and
+the repair inserts no buffer on it. Why it does not was not found. Overflow
+0.
+
+Top: detailed route
+-------------------
+
+The route started from that database at 22:35 at 12 threads. Violations by
+pass, with each pass's time::
+
+    39765 (56 min)  13392 (88 min)
+
+The second pass took longer than the first while the slice's repair shared
+the machine.
