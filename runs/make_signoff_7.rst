@@ -81,3 +81,14 @@ pass, with each pass's time::
 
 The second pass took longer than the first while the slice's repair shared
 the machine.
+
+Slice sign-off
+--------------
+
+``signoff run signoff/ime_slice.toml -j 3`` on the slice of this build, in
+the default folder, beside the top's route. Every check that had ended by
+02:49 passed: lock, placement, size, structure, grid, design, lvs, equiv,
+crossings, macros, coverage, parasitics, electrical, corners, slack, power,
+rtl, routing, bench, ir and gatesim. The own floorplan check of the routed
+slice (``make check-final-ime_slice``) ends ``CHECK PASS`` (utilization
+53.8%, setting 0.54).

@@ -9,15 +9,19 @@ SRAMs and one SAD lane each) and its own crossbar, sequencer, merges,
 comparator and registers: 16 SRAMs in all.
 
 The design is **not signed off**. The slice `ime_slice` is: its sign-off
-ends `SIGNOFF PASS` (run ime_slice signoff 6 of make signoff 6, at the
-specification's 0.54, routed 53.8%; runs/make_signoff_6.rst), as it did in
-make signoff 5. The top `anteater_ime` of make signoff 6 was routed, repaired by threshold
-swaps and judged by sign-off (run anteater_ime signoff 7,
-runs/make_signoff_6.rst): IR drop, grid, lvs, routing and 19 more checks
-pass; setup -11.8 ps at SS on 2 endpoints, hold -3.56 ps at FF on 5, 88
-slews and 3 clock slews over their limits stay open; drc, mutants and
-levels pass. The own checks after sign-off (flat timing, scan, hand-off)
-had not ended when this state was committed.
+ends `SIGNOFF PASS` (run ime_slice signoff 7 of make signoff 7, at the
+specification's 0.54, routed 53.8%; runs/make_signoff_7.rst), as it did in
+make signoff 5 and 6. The top `anteater_ime` of make signoff 7, the first
+build with its scan chains walked in clock order after the tree, port
+buffers at their pins and repair rounds after the last global reroute, met
+setup at global route (+0.1 ps, hold -2.8 ps on one endpoint, no overflow)
+and was still in detailed routing when this state was committed. The top's
+latest sign-off remains that of make signoff 6 (run anteater_ime signoff 7,
+runs/make_signoff_6.rst): IR drop, grid, lvs, drc, routing, mutants, levels
+and 17 more checks pass; setup -11.8 ps at SS on 2 endpoints, hold -3.56 ps
+at FF on 5, 88 slews and 3 clock slews over their limits stay open. Flat
+timing has not been run on a repaired top, so the slice budgets are not yet
+rederived.
 
 ![ime_slice routed](runs/ime_slice_routed.png)
 
@@ -101,6 +105,13 @@ Closed in this state:
   an empty HOME, unit tests included.
 
 Open:
+- Make signoff 7 (runs/make_signoff_7.rst), from an empty build folder on
+  a new machine: the slice is rebuilt to make signoff 6's figures and signed
+  off again; the top's global route now ends with setup met (+0.1 ps) and
+  one hold miss (-2.8 ps, `refill_data[106]` into `u_refill.tail_entry[106]`,
+  which the hold repair does not buffer, for a reason not yet found). Its
+  detailed route had not ended when this state was committed (three passes
+  of about 1 h 20 min each at 12 threads).
 - Make signoff 6: the slice is signed off; the top was routed (0
   violations, 5 h 54 min), repaired by threshold swaps and judged by
   sign-off (run anteater_ime signoff 7, runs/make_signoff_6.rst): IR drop
