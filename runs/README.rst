@@ -96,5 +96,9 @@ typical-only timing view are estimates.
    anteater_ime grt 8      d5b9b77  GRT        -1.8    n/a     +5.0     0         n/a     115,285 cells anteater_ime_cts_9.rst
    anteater_ime route 6    ccf6bf0  route      -104.3  n/a     -3.6     n/a       0       n/a           make_signoff_6.rst
    anteater_ime signoff 7  471df46  GDS        -11.8   n/a     -3.6     n/a       n/a     139,153 core  make_signoff_6.rst
+   anteater_ime cts 10     a95c326  CTS        -3.6    -5.4    +3.3     n/a       n/a     114,936 cells make_signoff_7.rst
+   anteater_ime grt 9      a95c326  GRT        -42.4   -80.7   -5.0     0         n/a     n/a           make_signoff_7.rst
+   anteater_ime grt 10     491be07  GRT        +0.1    0       -2.8     0         n/a     n/a           make_signoff_7.rst
+   ime_slice signoff 7     adfee8d  GDS        +5.6    0       +7.2     n/a       0       13,242 core   make_signoff_7.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 

@@ -68,8 +68,14 @@ fresh session      setup +0.1 ps, hold -2.8 ps at FF on one endpoint
 The hold miss left is ``refill_data[106]`` into ``u_refill.tail_entry[106]``,
 whose clock (a clone of the refill tail gate) arrives 58 ps after the mean
 that the port's budget refers to; the path has 135.7 ps of setup room, and
-the repair inserts no buffer on it. Why it does not was not found. Overflow
-0.
+the repair inserts no buffer on it. In a fresh session with the top's
+hold uncertainty at the slice pins (-5.6 ps there), ``repair_timing -hold``
+again inserted nothing; with ``-allow_setup_violations`` it inserted 2
+buffers, met hold (+5.02 ps) and left setup at -27.5 ps. Its buffer
+delays the shared net of ``place19150``, which also feeds a setup-critical
+load, so the miss calls for a delay cell on the register's own pin
+(``insert_buffer -load_pins``), which the flow does at global route only
+through the opt-in routed repair (``flow/eco_hold.tcl``). Overflow 0.
 
 Top: detailed route
 -------------------
@@ -86,9 +92,10 @@ Slice sign-off
 --------------
 
 ``signoff run signoff/ime_slice.toml -j 3`` on the slice of this build, in
-the default folder, beside the top's route. Every check that had ended by
-02:49 passed: lock, placement, size, structure, grid, design, lvs, equiv,
-crossings, macros, coverage, parasitics, electrical, corners, slack, power,
-rtl, routing, bench, ir and gatesim. The own floorplan check of the routed
-slice (``make check-final-ime_slice``) ends ``CHECK PASS`` (utilization
-53.8%, setting 0.54).
+the default folder, beside the top's route (run ime_slice signoff 7):
+``SIGNOFF PASS ime_slice``, 28 checks passed (frozen, antenna, rebuilt,
+levels, goals and faults not applicable); setup +5.614 ps at SS, hold
++7.188 ps at FF, 26.1 mW, core 13,242 um2, 16,484 timed endpoints, the same
+figures as make signoff 6. The own floorplan check of the routed slice
+(``make check-final-ime_slice``) ends ``CHECK PASS`` (utilization 53.8%,
+setting 0.54).
