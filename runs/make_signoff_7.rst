@@ -83,10 +83,14 @@ Top: detailed route
 The route started from that database at 22:35 at 12 threads. Violations by
 pass, with each pass's time::
 
-    39765 (56 min)  13392 (88 min)
+    39765 (56 min)  13392 (88 min)  11816 (80 min)  (fourth pass over 55 min)
 
 The second pass took longer than the first while the slice's repair shared
-the machine.
+the machine; the third and fourth ran alone beside one sign-off at 3
+threads. In make signoff 4 the top routed in 10 passes and 1 h 42 min on a
+larger die; since the outline shrank to the goal (141,371 um2), its passes
+take about an hour each at 12 threads, which puts a full build with the
+top's sign-off past one working session.
 
 Slice sign-off
 --------------
@@ -99,3 +103,16 @@ levels, goals and faults not applicable); setup +5.614 ps at SS, hold
 figures as make signoff 6. The own floorplan check of the routed slice
 (``make check-final-ime_slice``) ends ``CHECK PASS`` (utilization 53.8%,
 setting 0.54).
+
+Own checks on this build so far
+-------------------------------
+
+- ``make unit``: the seven unit tests pass (tb_merge, tb_result_queue,
+  tb_refill, tb_registers, tb_ecc, tb_slice, and the top's smoke test).
+- ``make fourstate``: ``FOURSTATE PASS`` (13 edges checked in reset, 100
+  after, no unknown control output).
+- ``make check-final-ime_slice``: ``CHECK PASS``.
+
+Not run on this build, since they need the routed top: check-final of the
+top, read latency on the routed netlists, scan, flat timing and the slice
+budgets, hand-off.
