@@ -87,10 +87,12 @@ pass, with each pass's time::
 
 The second pass took longer than the first while the slice's repair shared
 the machine; the third and fourth ran alone beside one sign-off at 3
-threads. In make signoff 4 the top routed in 10 passes and 1 h 42 min on a
-larger die; since the outline shrank to the goal (141,371 um2), its passes
-take about an hour each at 12 threads, which puts a full build with the
-top's sign-off past one working session.
+threads. In make signoff 4 the top routed in 10 passes and 1 h 42 min at
+8 threads; since make signoff 5, whose slices took the largest outline
+inside the top's goal of 141,400 um2, its passes take about an hour each
+(5 h 11 min and 5 h 54 min in all in make signoffs 5 and 6), which puts a
+full build with the top's sign-off past one working session. The cause was
+not looked into in this build.
 
 Slice sign-off
 --------------
