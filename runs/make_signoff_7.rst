@@ -118,3 +118,26 @@ Own checks on this build so far
 Not run on this build, since they need the routed top: check-final of the
 top, read latency on the routed netlists, scan, flat timing and the slice
 budgets, hand-off.
+
+Where the route's passes go
+---------------------------
+
+The third pass (71 minutes) ended with these violations by kind and layer
+(the router's table, layers without any left out)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    245      0    253      0     18      0      6      0
+    EOL                  0    783      0    234      0    280      0     33      0     12      0      0
+    Metal Spacing       10    317      0   1391      0    384      0     65      0    115      0      3
+    Recheck              7    271      0    174      0     20      0      1      0      0      0      0
+    Short                0    875     47    339      8    386      8     41      0     32      1      1
+    eolKeepOut           0   3171      0    767      0   1317      0    146      0     54      0      1
+
+and this wire by layer: M2 175,367 um, M3 195,250, M4 280,802, M5 131,644,
+M6 167,274, M7 19,804 (970,144 um in all). Nine tenths of the violations are
+on M2 to M4, the end-of-line keep-out on M2 first, while M7 carries 2% of
+the wire. The global route reserves the same 15% on every layer
+(``grt_adjustment``), so it fills M2 to M4 as far as M7. The next build's
+trial at global route: larger adjustments on M2 and M3 than above, so that
+long nets rise to M6 and M7, judged by the guides' wire by layer and the
+first pass's violations against this build's.
