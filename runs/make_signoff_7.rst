@@ -83,7 +83,7 @@ Top: detailed route
 The route started from that database at 22:35 at 12 threads. Violations by
 pass, with each pass's time::
 
-    39765 (56 min)  13392 (88 min)  11816 (80 min)  (fourth pass over 55 min)
+    39765 (56 min)  13392 (88 min)  11816 (71 min)  2656  1344 (at 04:00)
 
 The second pass took longer than the first while the slice's repair shared
 the machine; the third and fourth ran alone beside one sign-off at 3
@@ -141,3 +141,12 @@ the wire. The global route reserves the same 15% on every layer
 trial at global route: larger adjustments on M2 and M3 than above, so that
 long nets rise to M6 and M7, judged by the guides' wire by layer and the
 first pass's violations against this build's.
+
+Trial anteater_ime grt 11 (``9302395`` with ``grt_layer_adjustments`` of
+M2 0.55, M3 0.45 and M4 0.30, on this build's clock-tree database, 3
+threads, beside the route): the global route had not ended its first
+routing after 50 minutes, where this build's took about 3, and twice
+disabled the clock tree's non-default rule to reduce congestion (GRT-0273
+on ``clknet_0_clk_regs`` and ``clknet_1_0_0_clk_regs``). It was stopped.
+The low layers cannot give up that much capacity at this outline; a smaller
+step (M2 alone, or 0.25 to 0.35) is the next trial, judged the same way.
