@@ -100,6 +100,6 @@ typical-only timing view are estimates.
    anteater_ime grt 9      a95c326  GRT        -42.4   -80.7   -5.0     0         n/a     n/a           make_signoff_7.rst
    anteater_ime grt 10     491be07  GRT        +0.1    0       -2.8     0         n/a     n/a           make_signoff_7.rst
    ime_slice signoff 7     491be07  GDS        +5.6    0       +7.2     n/a       0       13,242 core   make_signoff_7.rst
-   anteater_ime grt 11     9302395  GRT        n/a     n/a     n/a      n/a       n/a     n/a           make_signoff_7.rst
+   anteater_ime grt 11     87d2f8a  GRT        n/a     n/a     n/a      n/a       n/a     n/a           make_signoff_7.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 

@@ -142,7 +142,7 @@ trial at global route: larger adjustments on M2 and M3 than above, so that
 long nets rise to M6 and M7, judged by the guides' wire by layer and the
 first pass's violations against this build's.
 
-Trial anteater_ime grt 11 (``9302395`` with ``grt_layer_adjustments`` of
+Trial anteater_ime grt 11 (``87d2f8a`` with ``grt_layer_adjustments`` of
 M2 0.55, M3 0.45 and M4 0.30, on this build's clock-tree database, 3
 threads, beside the route): the global route had not ended its first
 routing after 50 minutes, where this build's took about 3, and twice

@@ -110,8 +110,13 @@ Open:
   off again; the top's global route now ends with setup met (+0.1 ps) and
   one hold miss (-2.8 ps, `refill_data[106]` into `u_refill.tail_entry[106]`,
   which the hold repair does not buffer, for a reason not yet found). Its
-  detailed route had not ended when this state was committed (three passes
-  of about 1 h 20 min each at 12 threads).
+  detailed route had not ended when this state was committed (1,344
+  violations after five passes and 5 h 30 min at 12 threads; nine tenths
+  of the violations on M2 to M4, while M7 carries 2% of the wire). A trial
+  that reserved more of M2 to M4 at global route did not finish its first
+  global route in 50 minutes (run anteater_ime grt 11). The top's route
+  takes most of a working session, so the top's sign-off, flat timing and
+  the slice budgets wait for a session that begins from a routed top.
 - Make signoff 6: the slice is signed off; the top was routed (0
   violations, 5 h 54 min), repaired by threshold swaps and judged by
   sign-off (run anteater_ime signoff 7, runs/make_signoff_6.rst): IR drop
