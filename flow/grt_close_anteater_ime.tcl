@@ -36,3 +36,22 @@ estimate_parasitics -global_routing
 puts [format "grt_close: after %d rounds, setup %.2f ps, hold %.2f ps" \
     [expr {min($round, $grt_close_rounds)}] \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# ----------------------------------------------------------------------------
+# Clock nets on the default rule
+# ----------------------------------------------------------------------------
+# The tree builder gives the nets at the root of each tree a rule of double
+# spacing of its own accord (442 nets on 214 rules CTS_NDR_*, make signoff
+# 7), which the flow never asked for. On make signoff 7's global route the
+# detailed route's first pass took 4 h 16 min of processor time and left
+# 33,961 violations with the nets on the default rule, against 8 h 10 min
+# and 39,765 with the tree builder's rule (run anteater_ime route 7). The nets
+# keep their global-route guides.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "grt_close: $ndr_nets clock nets set to the default rule"
