@@ -101,5 +101,11 @@ typical-only timing view are estimates.
    anteater_ime grt 10     491be07  GRT        +0.1    0       -2.8     0         n/a     n/a           make_signoff_7.rst
    ime_slice signoff 7     491be07  GDS        +5.6    0       +7.2     n/a       0       13,242 core   make_signoff_7.rst
    anteater_ime grt 11     87d2f8a  GRT        n/a     n/a     n/a      n/a       n/a     n/a           make_signoff_7.rst
+   anteater_ime route 7    491be07  route      n/a     n/a     n/a      n/a       39,765  n/a           anteater_ime_route_7.rst
+   anteater_ime grt 12     3bbadfc  GRT        n/a     n/a     n/a      n/a       n/a     n/a           anteater_ime_route_7.rst
+   anteater_ime place 7    3bbadfc  placement  +5.5    0       n/a      n/a       n/a     n/a           anteater_ime_route_7.rst
+   anteater_ime place 8    3bbadfc  placement  -7.8    -7.8    n/a      n/a       n/a     n/a           anteater_ime_route_7.rst
+   anteater_ime grt 13     3bbadfc  GRT        -36.2   n/a     -45.0    0         n/a     n/a           anteater_ime_route_7.rst
+   anteater_ime route 8    76c968f  route      n/a     n/a     n/a      n/a       33,961  n/a           anteater_ime_route_7.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 
