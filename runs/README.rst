@@ -107,5 +107,9 @@ typical-only timing view are estimates.
    anteater_ime place 8    3bbadfc  placement  -7.8    -7.8    n/a      n/a       n/a     n/a           anteater_ime_route_7.rst
    anteater_ime grt 13     3bbadfc  GRT        -36.2   n/a     -45.0    0         n/a     n/a           anteater_ime_route_7.rst
    anteater_ime route 8    76c968f  route      n/a     n/a     n/a      n/a       33,961  n/a           anteater_ime_route_7.rst
+   anteater_ime route 9    76c968f  route      -65.3   n/a     +0.6     n/a       0       n/a           make_signoff_8.rst
+   anteater_ime grt 14     76c968f  GRT        -1.4    n/a     +5.0     n/a       n/a     n/a           make_signoff_8.rst
+   ime_slice signoff 8     76c968f  GDS        +5.6    0       +7.2     n/a       0       13,242 core   make_signoff_8.rst
+   anteater_ime signoff 8  76c968f  GDS        -63.2   -1098   met      n/a       n/a     139,153 core  make_signoff_8.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 

@@ -1,0 +1,74 @@
+.. ============================================================================
+.. make_signoff_8.rst : the top routed with its clock nets on the default rule
+.. ============================================================================
+
+make signoff 8
+==============
+
+``make signoff`` at commit ``76c968f`` on make signoff 7's build folder. The
+slice's stages and the top's stages up to its global route were up to date;
+the top's global-route database is grt 10's with the stage's new last step
+(the clock nets set to the default rule) applied in a session of its own,
+which is what the stage writes from the same inputs at its pinned thread
+count (run anteater_ime route 7). The top's detailed route started at 07:57
+at 12 threads, beside diagnosis runs of 3 threads or fewer and one CI run
+(17 minutes).
+
+Top: detailed route
+-------------------
+
+Violations after each pass, and each pass's time, against make signoff 7's
+route of the same global route with the tree builder's rule:
+
+======  ==================  ==================
+Pass    make signoff 7      this build
+======  ==================  ==================
+0       39,765 (56 min)     33,961 (21 min)
+1       13,392 (88 min)     9,882 (20 min)
+2       11,816 (71 min)     8,889 (18 min)
+3       2,656               895 (15 min)
+4       1,344 (at 04:00)    246 (4 min)
+5 to 16 not reached         104, 39, 23, 18, 18, 12, 12, 1, 1, 1, 1, 0
+======  ==================  ==================
+
+The route ended with 0 violations after 17 passes and 1 h 34 min
+(database written at 09:34), where make signoff 6's took 5 h 54 min at
+8 threads and make signoff 7's had not ended after 7 h at 12. Its peak
+memory was 20.1 GB.
+
+Top: repair and final report
+----------------------------
+
+The threshold swaps on the routed database (281 cells: 63 drivers of slow
+pins, 22 cells on hold paths, 196 for setup) took the flow's setup from
+-65.3 to -62.8 ps at SS; hold +2.9 ps at FF, 59 slew, capacitance or fanout
+misses, 0 router violations (final report). The worst paths run from
+``rst_n`` (178 ps after the mean of the top's registers' clock) to the
+enables of the refill gates' copies, whose clock arrives at 523.9 ps
+against the registers' mean of 645.7 ps, with 70.7 ps of the gate's setup
+time. That is issue class 6's reset path: the issue's registered reset
+tree is the next step, an RTL change.
+
+Sign-off
+--------
+
+- Slice: ``SIGNOFF PASS ime_slice``, 28 checks, setup +5.6 ps, hold +7.2 ps
+  (run ime_slice signoff 8, the same figures as signoff 7).
+- Top (run anteater_ime signoff 8, still running at this commit): slack
+  fails on setup alone, -63.2 ps at SS on 29 of 23,803 endpoints
+  (``rst_n`` to ``u_refill.u_head_gate.u_cell_clone_6/ENA``), every other
+  slack item passes, hold included; electrical fails on 58 slews at SS
+  (worst 453.9 ps at ``place16336/A``); clocks now passes, so its pending
+  row is removed; grid, ir, power, routing, lvs, gatesim, equiv, bench,
+  coverage and the constraint checks pass. Drc and mutants had not ended
+  when this state was committed, nor had the own checks that follow.
+
+Not done in this build
+----------------------
+
+The delay cell at an endpoint's own pin for the global route's last hold
+miss is written and was tried on this build's global-route database in a
+session of its own (run anteater_ime grt 14: 2 cells, hold -5.60 to
++5.02 ps with the slices' hold uncertainty, setup +0.14 to -1.40 ps, so it
+goes inside the repair rounds), but not committed, since it reruns the
+top from its global route.

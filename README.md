@@ -9,17 +9,15 @@ SRAMs and one SAD lane each) and its own crossbar, sequencer, merges,
 comparator and registers: 16 SRAMs in all.
 
 The design is **not signed off**. The slice `ime_slice` is: its sign-off
-ends `SIGNOFF PASS` (run ime_slice signoff 7 of make signoff 7, at the
-specification's 0.54, routed 53.8%; runs/make_signoff_7.rst), as it did in
-make signoff 5 and 6. The top `anteater_ime` of make signoff 7, the first
-build with its scan chains walked in clock order after the tree, port
-buffers at their pins and repair rounds after the last global reroute, met
-setup at global route (+0.1 ps, hold -2.8 ps on one endpoint, no overflow)
-and was still in detailed routing when this state was committed. The top's
-latest sign-off remains that of make signoff 6 (run anteater_ime signoff 7,
-runs/make_signoff_6.rst): IR drop, grid, lvs, drc, routing, mutants, levels
-and 17 more checks pass; setup -11.8 ps at SS on 2 endpoints, hold -3.56 ps
-at FF on 5, 88 slews and 3 clock slews over their limits stay open. Flat
+ends `SIGNOFF PASS`, 28 checks (run ime_slice signoff 8 of make signoff 8,
+at the specification's 0.54, routed 53.8%; runs/make_signoff_8.rst), as in
+make signoff 5 to 7. The top `anteater_ime` of make signoff 8 (commit
+`76c968f`) routed to 0 violations in 1 h 34 min, where make signoff 6's
+route took 5 h 54 min, since its clock nets now use the default rule
+(runs/anteater_ime_route_7.rst). Its sign-off (run anteater_ime signoff 8,
+not ended when this state was committed) fails setup, -63.2 ps at SS on 29
+endpoints from `rst_n` to clock-gate enables, and 58 slews at SS; hold,
+clocks, IR drop, grid, lvs, routing and the constraint checks pass. Flat
 timing has not been run on a repaired top, so the slice budgets are not yet
 rederived.
 
@@ -27,7 +25,7 @@ rederived.
 
 ![anteater_ime routed](runs/anteater_ime_routed.png)
 
-Both pictures are of make signoff 6.
+The slice's picture is of make signoff 6, the top's of make signoff 8.
 
 ## Targets and results
 
@@ -105,6 +103,16 @@ Closed in this state:
   an empty HOME, unit tests included.
 
 Open:
+- Make signoff 8 (runs/make_signoff_8.rst): top setup -63.2 ps at SS on 29
+  endpoints, `rst_n` to the enables of the refill gates' copies, whose
+  clock arrives about 120 ps before the top registers' mean that the port
+  budget refers to; the registered reset tree of the closure plan is the
+  next step. 58 slews at SS (worst 453.9 ps), which the routed repair with
+  slew buffers (`TOP_ECO_ROUTE=1`) addresses at the cost of a second route,
+  now about 1.5 h. The delay cell at an endpoint's own pin for the global
+  route's hold miss is tried (run anteater_ime grt 14) and not committed.
+  Drc, mutants and the own checks of this build had not ended at this
+  commit.
 - Make signoff 7 (runs/make_signoff_7.rst), from an empty build folder on
   a new machine: the slice is rebuilt to make signoff 6's figures and signed
   off again; the top's global route now ends with setup met (+0.1 ps) and
