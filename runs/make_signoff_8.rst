@@ -54,14 +54,19 @@ Sign-off
 
 - Slice: ``SIGNOFF PASS ime_slice``, 28 checks, setup +5.6 ps, hold +7.2 ps
   (run ime_slice signoff 8, the same figures as signoff 7).
-- Top (run anteater_ime signoff 8, still running at this commit): slack
-  fails on setup alone, -63.2 ps at SS on 29 of 23,803 endpoints
-  (``rst_n`` to ``u_refill.u_head_gate.u_cell_clone_6/ENA``), every other
-  slack item passes, hold included; electrical fails on 58 slews at SS
-  (worst 453.9 ps at ``place16336/A``); clocks now passes, so its pending
-  row is removed; grid, ir, power, routing, lvs, gatesim, equiv, bench,
-  coverage and the constraint checks pass. Drc and mutants had not ended
-  when this state was committed, nor had the own checks that follow.
+- Top (run anteater_ime signoff 8): ``SIGNOFF FAIL anteater_ime``, 26
+  passed; failed: clocks, record; open: slack, electrical. Slack fails on
+  setup alone, -63.2 ps at SS on 29 of 23,803 endpoints (``rst_n`` to
+  ``u_refill.u_head_gate.u_cell_clone_6/ENA``, 1.098 ns in all); hold
+  passes (+2.9 ps at FF). Electrical fails on 58 slews at SS (worst
+  453.9 ps at ``place16336/A``). Clocks failed only on its pending row,
+  since nothing under it fails any more: the row is removed. Record failed
+  because ``runs/signoff.csv`` held make signoff 6's figures; it now holds
+  this run's. Drc (0 violations), lvs, routing, ir (1.04%), grid, power
+  (235.2 mW, an estimate resting on the SRAMs' typical-only model), gatesim,
+  equiv, bench (544 cycles), coverage, mutants, levels, goals and the
+  constraint checks pass. The figures of record for the top are this
+  run's: cell area 7,578.9 um2, wire 970,000 um, 47,876 timed endpoints.
 
 Not done in this build
 ----------------------

@@ -14,10 +14,12 @@ at the specification's 0.54, routed 53.8%; runs/make_signoff_8.rst), as in
 make signoff 5 to 7. The top `anteater_ime` of make signoff 8 (commit
 `76c968f`) routed to 0 violations in 1 h 34 min, where make signoff 6's
 route took 5 h 54 min, since its clock nets now use the default rule
-(runs/anteater_ime_route_7.rst). Its sign-off (run anteater_ime signoff 8,
-not ended when this state was committed) fails setup, -63.2 ps at SS on 29
-endpoints from `rst_n` to clock-gate enables, and 58 slews at SS; hold,
-clocks, IR drop, grid, lvs, routing and the constraint checks pass. Flat
+(runs/anteater_ime_route_7.rst). Its sign-off (run anteater_ime signoff 8)
+ends `SIGNOFF FAIL`: setup -63.2 ps at SS on 29 endpoints from `rst_n` to
+clock-gate enables and 58 slews at SS stay open, and two project items
+failed (a pending row that nothing fails under, and run figures of record
+from make signoff 6), both now mended; hold, clocks, drc, lvs, IR drop,
+grid, routing, mutants, levels and the constraint checks pass. Flat
 timing has not been run on a repaired top, so the slice budgets are not yet
 rederived.
 
@@ -111,8 +113,7 @@ Open:
   slew buffers (`TOP_ECO_ROUTE=1`) addresses at the cost of a second route,
   now about 1.5 h. The delay cell at an endpoint's own pin for the global
   route's hold miss is tried (run anteater_ime grt 14) and not committed.
-  Drc, mutants and the own checks of this build had not ended at this
-  commit.
+  The own checks of this build had not ended at this commit.
 - Make signoff 7 (runs/make_signoff_7.rst), from an empty build folder on
   a new machine: the slice is rebuilt to make signoff 6's figures and signed
   off again; the top's global route now ends with setup met (+0.1 ps) and
