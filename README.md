@@ -37,10 +37,10 @@ are power and IR drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +5.6 ps at SS | ime_slice signoff 6, runs/make_signoff_6.rst |
-| Hold, slice | no negative slack | met: +7.2 ps at FF, +14.5 ps at SS | ime_slice signoff 6 |
-| Core clock, top | 888.9 ps | setup -11.8 ps at SS, 2 endpoints, port `refill_data[93]` to `refill_code[93]`; flat timing -42.5 ps on make signoff 4's netlists | anteater_ime signoff 7 (make signoff 6), flat timing 2 |
-| Hold, top | no negative slack | -3.56 ps at FF, 5 endpoints, `lane_word_a[86]` into `u_slice_a0`; flat -20.1 ps on make signoff 4's netlists | anteater_ime signoff 7, flat timing 2 |
+| Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +5.6 ps at SS | ime_slice signoff 8, runs/make_signoff_8.rst |
+| Hold, slice | no negative slack | met: +7.2 ps at FF | ime_slice signoff 8 |
+| Core clock, top | 888.9 ps | setup -63.2 ps at SS, 29 endpoints, `rst_n` to the refill gates' enables; flat timing -42.5 ps on make signoff 4's netlists | anteater_ime signoff 8 (make signoff 8), flat timing 2 |
+| Hold, top | no negative slack | met: +2.9 ps at FF; flat -20.1 ps on make signoff 4's netlists | anteater_ime signoff 8, flat timing 2 |
 | Sustained cycles per macroblock | at most 570 | 544 | bench `test=workload`, both sign-off runs |
 | Read latency, every bank | same, at most 8 | 5 from every bank to engine A | own checks 4 |
 | Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | own checks 4 |
@@ -51,12 +51,12 @@ are power and IR drop.
 | Channels and spine | at most 12 um | widest 11.88 um in both rows | own checks 4 |
 | Engine separation, pins | A west, B east; south pin order | pass | own checks 4 |
 | Top global-route overflow | 0 | 0 | anteater_ime grt 6 |
-| DRC, LVS, routing, slice | clean | pass | ime_slice signoff 6 |
-| DRC, LVS, routing, top | clean | pass (drc on 291 of 1,452 windows) | anteater_ime signoff 6 |
+| DRC, LVS, routing, slice | clean | pass | ime_slice signoff 8 |
+| DRC, LVS, routing, top | clean | pass; router 0 violations after 1 h 34 min | anteater_ime signoff 8 |
 | SLVT share | at most 32% | 0.3% slice (make signoff 6), 1.8% top (anteater_ime signoff 6) | final reports |
 | Static IR drop, slice | 0.5% | 0.38% at 26.1 mW | ime_slice signoff 6 |
-| Static IR drop, top | 1.5% | met: 0.96% VDD, 1.04% VSS, slices' power counted | anteater_ime signoff 7 (make signoff 6) |
-| Slews | Liberty's limits | slice: none over the limit (ime_slice signoff 6); top: 88 pins at SS (worst 573.4 ps), 3 clock pins up to 70.5 ps at TT | ime_slice signoff 6, anteater_ime signoff 7 |
+| Static IR drop, top | 1.5% | met: 1.04% worst rail, slices' power counted (235.2 mW, estimate) | anteater_ime signoff 8 |
+| Slews | Liberty's limits | slice: none over the limit; top: 58 pins at SS (worst 453.9 ps), clock pins within limits | ime_slice signoff 8, anteater_ime signoff 8 |
 | Line and branch coverage | 90% | slice 100% and 100%, top 100% and 98.6% | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 of 30 and 15 of 20 (5 survivors); top 29 of 30 and 17 of 20 (4 survivors) | sign-off `mutants`; runs/mutants_1.rst, runs/mutants_2.rst |
 | Scan shift, every chain | passes | slice 4 chains, flat top 40 chains | own checks 4 |
