@@ -68,6 +68,19 @@ Sign-off
   constraint checks pass. The figures of record for the top are this
   run's: cell area 7,578.9 um2, wire 970,000 um, 47,876 timed endpoints.
 
+Own checks
+----------
+
+Run by ``make signoff`` after the two sign-off runs, on this build:
+
+- ``make check-final-ime_slice`` and ``make check-final-anteater_ime``:
+  ``CHECK PASS`` (every floorplan target of both routed levels).
+- ``make read-latency``: 5 cycles from every bank to engine A and 7 to
+  engine B, on the synthesized and on the routed netlists.
+- ``make fourstate``: ``FOURSTATE PASS``.
+- ``make scan``: ``SCAN PASS`` at both levels.
+- Flat timing, unit tests and hand-off: see below.
+
 Not done in this build
 ----------------------
 
