@@ -67,6 +67,10 @@ Sign-off
   equiv, bench (544 cycles), coverage, mutants, levels, goals and the
   constraint checks pass. The figures of record for the top are this
   run's: cell area 7,578.9 um2, wire 970,000 um, 47,876 timed endpoints.
+- ``signoff run signoff/anteater_ime.toml --only clocks,record`` with its
+  own folder, after both fixes: clocks passes (16 of 16 items); record
+  cannot be judged without the other checks' figures (``the checks that ran
+  gave no figure``), so it waits for the next whole run.
 
 Own checks
 ----------
