@@ -111,5 +111,6 @@ typical-only timing view are estimates.
    anteater_ime grt 14     76c968f  GRT        -1.4    n/a     +5.0     n/a       n/a     n/a           make_signoff_8.rst
    ime_slice signoff 8     76c968f  GDS        +5.6    0       +7.2     n/a       0       13,242 core   make_signoff_8.rst
    anteater_ime signoff 8  76c968f  GDS        -63.2   -1098   met      n/a       n/a     139,153 core  make_signoff_8.rst
+   flat timing 3           76c968f  GDS        -96.1   -1245   -8.8     n/a       n/a     n/a           make_signoff_8.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 

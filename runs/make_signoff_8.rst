@@ -83,7 +83,14 @@ Run by ``make signoff`` after the two sign-off runs, on this build:
   engine B, on the synthesized and on the routed netlists.
 - ``make fourstate``: ``FOURSTATE PASS``.
 - ``make scan``: ``SCAN PASS`` at both levels.
-- Flat timing, unit tests and hand-off: see below.
+- ``make flat-timing`` (run flat timing 3, on sign-off's netlists and SPEF
+  of this build): ``FLAT FAIL``. func SS setup -96.1 ps (TNS -1,245 ps),
+  hold -8.8 ps from a slice into the top; func FF hold -0.1 ps; shift SS
+  setup -634.8 ps and hold -8.8 ps; shift FF hold -0.1 ps. The slice
+  budgets were derived from it (build/flat/slice_budgets.rst, not
+  committed) but not taken into the slice, since the top is not repaired.
+- Unit tests and hand-off were still running when this state was
+  committed.
 
 Not done in this build
 ----------------------
