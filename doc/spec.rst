@@ -384,7 +384,8 @@ and ``axi_rst_n`` the AXI domain. Each can be asserted alone.
    ``rst_n``           searches, refill buffer, current buffer, commits,
                        result queue, error counters and status cleared.
                        ``refill_ready``, ``mb_ready`` and ``res_valid`` are
-                       low while it is asserted. The AXI ready outputs are
+                       low while it is asserted and in the first cycle after
+                       it is released. The AXI ready outputs are
                        also low from the first ``axi_clk`` edge that samples
                        it low, so no command is accepted for logic in reset,
                        and a command accepted just before that edge is
@@ -395,12 +396,19 @@ and ``axi_rst_n`` the AXI domain. Each can be asserted alone.
                        is low while it is asserted. The core keeps running.
    ==================  ======================================================
 
-SRAM contents survive a reset, but commits do not. Each ready and valid output
-is gated by its reset at the port, because a synchronous reset would otherwise
-leave it high in the first cycle of reset. Reset is part of every clock-gate
-enable, so no gated register escapes it. Each slice registers ``rst_n`` before
-use, because the clock gates are clocked ahead of the registers behind them,
-and so it follows the top's reset one cycle later.
+SRAM contents survive a reset, but commits do not. Reset is part of every
+clock-gate enable, so no gated register escapes it, and the clock gates are
+clocked ahead of the registers behind them. The core domain's units therefore
+take ``rst_n`` through a reset register, one in the top and one in each slice,
+and the whole core domain enters and leaves reset one cycle after the port.
+The AXI registers sample the port itself. Each ready and valid output is gated
+at the port by its reset, because a synchronous reset would otherwise leave it
+high in the first cycle of reset. ``refill_ready``, ``mb_ready`` and
+``res_valid`` are gated by ``rst_n`` and by the top's reset register, so they
+are low from the first cycle in which ``rst_n`` is low to the first cycle
+after it is released: ``refill_ready`` and ``mb_ready`` rise in the second
+cycle after the release, and the top's first bank access or lane command
+comes in the third.
 
 5.3 Modes
 ---------

@@ -205,14 +205,32 @@ module anteater_ime
   logic                                  mb_ready_register;
 
   // ==========================================================================
+  // Reset register
+  // ==========================================================================
+
+  // The reset reaches every clock gate's enable, and the top's gates are
+  // clocked ahead of the registers behind them, so that the port's budget left
+  // these enables 63 ps short at SS. The port is therefore registered before
+  // the top's core-domain units use it, as in each slice, and the top's units
+  // and the slices both follow the port one cycle later. The AXI registers
+  // take the port itself, so that their ready outputs are low from the first
+  // axi_clk edge that samples it low.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // ==========================================================================
   // Port gating
   // ==========================================================================
 
   // A synchronous reset clears these registers only at the end of the first
-  // reset cycle, so each is also gated by its reset input.
-  assign refill_ready = refill_ready_register & rst_n;
-  assign mb_ready     = mb_ready_register & rst_n;
-  assign res_valid    = res_valid_register & rst_n;
+  // cycle in which the reset register reads low, so each is also gated by the
+  // port and by the reset register.
+  assign refill_ready = refill_ready_register & rst_n & reset_n;
+  assign mb_ready     = mb_ready_register & rst_n & reset_n;
+  assign res_valid    = res_valid_register & rst_n & reset_n;
 
   // Top chains are stitched after synthesis
   assign scan_out[SCAN_CHAINS-1:SLICES*SLICE_SCAN_CHAINS] = '0;
@@ -224,7 +242,7 @@ module anteater_ime
 
   ime_refill u_refill (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .refill_valid     (refill_valid),
     .refill_ready     (refill_ready_register),
@@ -247,7 +265,7 @@ module anteater_ime
 
   ime_sequencer u_sequencer (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
     .search_enable         (search_enable),
     .command_flush         (command_flush),
     .command_resume        (command_resume),
@@ -302,7 +320,7 @@ module anteater_ime
 
   ime_crossbar u_crossbar (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .scan_en            (scan_en),
     .bank_rdata         (bank_rdata),
     .lane_load          (lane_load),
@@ -365,7 +383,7 @@ module anteater_ime
 
   ime_current_buffer u_current_buffer (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .mb_valid        (mb_valid),
     .mb_ready        (mb_ready_register),
@@ -617,7 +635,7 @@ module anteater_ime
 
   ime_merge u_merge_a (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .lane_sum       (lane_sum_a),
     .tag_compute    (tag_a_compute),
@@ -633,7 +651,7 @@ module anteater_ime
 
   ime_merge u_merge_b (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .lane_sum       (lane_sum_b),
     .tag_compute    (tag_b_compute),
@@ -653,7 +671,7 @@ module anteater_ime
 
   ime_comparator u_comparator (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (reset_n),
     .best_key_a               (best_key_a),
     .done_a                   (done_a),
     .done_search_id_a         (done_search_id_a),
@@ -681,7 +699,7 @@ module anteater_ime
 
   ime_result_queue u_result_queue (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .flush             (flush),
     .checked_valid     (checked_valid),
@@ -749,7 +767,7 @@ module anteater_ime
 
   ime_core_registers u_core_registers (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (reset_n),
     .phase_toggle             (phase_toggle),
     .control_search_enable    (control_search_enable),
     .request_flush            (request_flush),
