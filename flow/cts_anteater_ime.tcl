@@ -425,6 +425,138 @@ foreach {gate_name lateness} $late_gates {
 }
 
 # ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# The flow leaves scan_en a false path, so the placement's electrical repair
+# strung its loads on one chain: each buffer drove about 50 loads and the
+# next, 30 of them from the port buffer to u_slice_b2's pin, and flat timing
+# in shift at SS found that slice's read-data gate 634.8 ps late (run flat
+# timing 3). The repair's buffers on the net are removed here and the loads
+# get a tree: they are halved across the longer side of their box until a
+# group holds at most scan_tree_fanout, each group gets a buffer at its
+# centre, and the buffers are grouped the same way, level by level, until the
+# port buffer drives at most scan_tree_fanout. Legalization after the tree's
+# repair places them.
+set scan_tree_fanout 24
+set scan_tree_cells  {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Groups of {name x y} of at most limit members, halved across the longer side
+proc scan_tree_groups {members limit} {
+    if {[llength $members] <= $limit} {
+        return [list $members]
+    }
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $members]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [scan_tree_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [scan_tree_groups [lrange $sorted $half end] $limit]]
+}
+
+# Centre of an instance terminal in um
+proc scan_tree_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set scan_port [$block findBTerm scan_en]
+set port_buffer ""
+foreach iterm [[$scan_port getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set port_buffer [$iterm getInst]
+    }
+}
+if {$port_buffer eq ""} {
+    error "cts: scan_en has no port buffer"
+}
+set scan_root ""
+foreach iterm [$port_buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set scan_root [$iterm getNet]
+    }
+}
+# The loads below the repair's buffers, and those buffers
+set scan_loads   {}
+set scan_buffers {}
+set pending      [list $scan_root]
+while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isBlock]} {
+            lappend scan_buffers $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        } else {
+            lappend scan_loads $iterm
+        }
+    }
+}
+foreach iterm $scan_loads {
+    if {[$iterm getNet] ne $scan_root} {
+        $iterm disconnect
+        $iterm connect $scan_root
+    }
+}
+foreach inst $scan_buffers {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+}
+puts "cts: scan_en's [llength $scan_buffers] repair buffers removed, [llength $scan_loads] loads on the port buffer"
+estimate_parasitics -placement
+
+# The tree is built in the database: one insert_buffer per group re-estimates
+# the port buffer's net of 10,000 loads each time and took over ten minutes.
+set level   0
+set members [lmap iterm $scan_loads {list $iterm {*}[scan_tree_point $iterm]}]
+while {[llength $members] > $scan_tree_fanout} {
+    set cell   [lindex $scan_tree_cells [expr {min($level, [llength $scan_tree_cells] - 1)}]]
+    set master [[ord::get_db] findMaster $cell]
+    set next   {}
+    set index  0
+    foreach group [scan_tree_groups $members $scan_tree_fanout] {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+        set name scan_tree_${level}_$index
+        set inst [odb::dbInst_create $block $master $name]
+        set net  [odb::dbNet_create $block ${name}_net]
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $inst setPlacementStatus PLACED
+        foreach member $group {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$inst findITerm Y] connect $net
+        [$inst findITerm A] connect $scan_root
+        lappend next [list [$inst findITerm A] $x $y]
+        incr index
+    }
+    puts "cts: scan_en tree level $level, $index $cell"
+    set members $next
+    incr level
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Clock network held
 # ----------------------------------------------------------------------------
 # Repair counts the launch clock into a path, and after the tree of make
