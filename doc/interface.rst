@@ -351,10 +351,10 @@ cover both code words of the loaded word.
 A ``lane_cur_load`` captured together with ``lane_swap`` writes the next copy
 after the swap has taken the old one.
 
-``rst_n`` is captured by the slice's reset register like the other inputs, so
-the slice enters and leaves reset one cycle after the port, as the top's
-core-domain units do behind the top's own reset register. The top's first bank
-access or lane command after a reset is driven no earlier than the third cycle
-after ``rst_n`` is released, because each comes from a top register that is
-held in reset until the first edge at which the top's reset register reads
-high.
+The slice's ``rst_n`` comes from the top's reset register, which is itself one
+cycle behind the port. It is captured by the slice's reset register like the
+other inputs, so the slice enters and leaves reset one cycle after the top's
+core-domain units. The top's first bank access or lane command after a reset
+is driven no earlier than the third cycle after ``rst_n`` is released, because
+each comes from a top register that is held in reset until the first edge at
+which the top's reset register reads high.

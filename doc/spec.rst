@@ -398,10 +398,11 @@ and ``axi_rst_n`` the AXI domain. Each can be asserted alone.
 
 SRAM contents survive a reset, but commits do not. Reset is part of every
 clock-gate enable, so no gated register escapes it, and the clock gates are
-clocked ahead of the registers behind them. The core domain's units therefore
-take ``rst_n`` through a reset register, one in the top and one in each slice,
-and the whole core domain enters and leaves reset one cycle after the port.
-The AXI registers sample the port itself. Each ready and valid output is gated
+clocked ahead of the registers behind them. The top's core-domain units
+therefore take ``rst_n`` through a reset register and enter and leave reset one
+cycle after the port. Each slice registers the top's reset register's output
+again, so it follows the top's units one cycle later. The AXI registers sample
+the port itself. Each ready and valid output is gated
 at the port by its reset, because a synchronous reset would otherwise leave it
 high in the first cycle of reset. ``refill_ready``, ``mb_ready`` and
 ``res_valid`` are gated by ``rst_n`` and by the top's reset register, so they

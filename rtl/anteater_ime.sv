@@ -211,10 +211,10 @@ module anteater_ime
   // The reset reaches every clock gate's enable, and the top's gates are
   // clocked ahead of the registers behind them, so that the port's budget left
   // these enables 63 ps short at SS. The port is therefore registered before
-  // the top's core-domain units use it, as in each slice, and the top's units
-  // and the slices both follow the port one cycle later. The AXI registers
-  // take the port itself, so that their ready outputs are low from the first
-  // axi_clk edge that samples it low.
+  // the top's core-domain units and the slices use it, and the slices, which
+  // register it again, still follow the top's units one cycle later. The AXI
+  // registers take the port itself, so that their ready outputs are low from
+  // the first axi_clk edge that samples it low.
   logic reset_n;
 
   always_ff @(posedge clk) begin
@@ -407,7 +407,7 @@ module anteater_ime
   // Slice k holds bank k and is scan chains 4k to 4k + 3
   ime_slice u_slice_a0 (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .scan_en                (scan_en),
     .scan_in                (scan_in[3:0]),
     .scan_out               (scan_out[3:0]),
@@ -435,7 +435,7 @@ module anteater_ime
 
   ime_slice u_slice_a1 (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .scan_en                (scan_en),
     .scan_in                (scan_in[7:4]),
     .scan_out               (scan_out[7:4]),
@@ -463,7 +463,7 @@ module anteater_ime
 
   ime_slice u_slice_a2 (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .scan_en                (scan_en),
     .scan_in                (scan_in[11:8]),
     .scan_out               (scan_out[11:8]),
@@ -491,7 +491,7 @@ module anteater_ime
 
   ime_slice u_slice_a3 (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .scan_en                (scan_en),
     .scan_in                (scan_in[15:12]),
     .scan_out               (scan_out[15:12]),
@@ -519,7 +519,7 @@ module anteater_ime
 
   ime_slice u_slice_b0 (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .scan_en                (scan_en),
     .scan_in                (scan_in[19:16]),
     .scan_out               (scan_out[19:16]),
@@ -547,7 +547,7 @@ module anteater_ime
 
   ime_slice u_slice_b1 (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .scan_en                (scan_en),
     .scan_in                (scan_in[23:20]),
     .scan_out               (scan_out[23:20]),
@@ -575,7 +575,7 @@ module anteater_ime
 
   ime_slice u_slice_b2 (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .scan_en                (scan_en),
     .scan_in                (scan_in[27:24]),
     .scan_out               (scan_out[27:24]),
@@ -603,7 +603,7 @@ module anteater_ime
 
   ime_slice u_slice_b3 (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .scan_en                (scan_en),
     .scan_in                (scan_in[31:28]),
     .scan_out               (scan_out[31:28]),
