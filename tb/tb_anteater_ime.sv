@@ -259,6 +259,10 @@ module tb_anteater_ime;
   // Short core reset
   int unsigned  pulse_start     = 0;
   bit           core_was_reset  = 1'b0;
+  bit           core_released   = 1'b0;
+
+  // Core domain's reset register
+  bit           core_reset_n    = 1'b0;
 
   // Accesses presented with a core reset, and the response expected
   bit           reset_write     = 1'b0;
@@ -472,7 +476,7 @@ module tb_anteater_ime;
         safety_expected[index] = 1'b0;
       else begin
         if (safety_seen[index] === 1'b1 && safety_in_reset)
-          why = "high after the edge that sampled rst_n low";
+          why = "high after the edge at which the core domain took the reset";
         else if (safety_seen[index] === 1'b1)
           why = "rose with no injection in flight that raises it";
         else if (safety_seen[index] === 1'b0 && index == RETRY)
@@ -583,7 +587,7 @@ module tb_anteater_ime;
     end
 
     // Status and armed injections are cleared at the edge
-    if (!rst_n) begin
+    if (!core_reset_n) begin
       safety_started     = 1'b1;
       safety_in_reset    = 1'b1;
       safety_expected    = '0;
@@ -646,17 +650,29 @@ module tb_anteater_ime;
 
     monitor_safety();
 
-    // The reset empties both input buffers and the result queue, so the first
-    // cycle after it must offer an entry on each input and no result
+    // The core domain leaves reset one cycle after rst_n, so nothing may
+    // transfer in the first cycle after the release. The reset empties both
+    // input buffers and the result queue, so the second cycle must offer an
+    // entry on each input and no result.
     if (rst_n && core_was_reset) begin
-      if (refill_ready !== 1'b1)
-        report($sformatf("refill_ready: expected 1, seen %b, in the first cycle after the core reset", refill_ready));
-      if (mb_ready !== 1'b1)
-        report($sformatf("mb_ready: expected 1, seen %b, in the first cycle after the core reset", mb_ready));
+      if (refill_ready !== 1'b0)
+        report($sformatf("refill_ready: expected 0, seen %b, in the first cycle after the core reset", refill_ready));
+      if (mb_ready !== 1'b0)
+        report($sformatf("mb_ready: expected 0, seen %b, in the first cycle after the core reset", mb_ready));
       if (res_valid !== 1'b0)
         report($sformatf("res_valid: expected 0, seen %b, in the first cycle after the core reset", res_valid));
     end
+    if (rst_n && core_released) begin
+      if (refill_ready !== 1'b1)
+        report($sformatf("refill_ready: expected 1, seen %b, in the second cycle after the core reset", refill_ready));
+      if (mb_ready !== 1'b1)
+        report($sformatf("mb_ready: expected 1, seen %b, in the second cycle after the core reset", mb_ready));
+      if (res_valid !== 1'b0)
+        report($sformatf("res_valid: expected 0, seen %b, in the second cycle after the core reset", res_valid));
+    end
+    core_released  = rst_n && core_was_reset;
     core_was_reset = !rst_n;
+    core_reset_n   = rst_n;
 
     if (!rst_n) begin
 
@@ -1172,7 +1188,9 @@ module tb_anteater_ime;
           check_presented("core");
           rst_n           = 1'b1;
           result_held_low = 1'b0;
-          tick();
+
+          // Inputs held until the readies rise
+          repeat (2) tick();
           core_force = 1'b0;
         end
 
@@ -1196,7 +1214,9 @@ module tb_anteater_ime;
           if (!refill_valid || !mb_valid || !res_ready)
             report("short core reset ends without valid refill, macroblock and result ready");
           rst_n = 1'b1;
-          tick();
+
+          // Inputs held until the readies rise
+          repeat (2) tick();
           core_force = 1'b0;
         end
 
