@@ -112,5 +112,6 @@ typical-only timing view are estimates.
    ime_slice signoff 8     76c968f  GDS        +5.6    0       +7.2     n/a       0       13,242 core   make_signoff_8.rst
    anteater_ime signoff 8  76c968f  GDS        -63.2   -1098   met      n/a       n/a     139,153 core  make_signoff_8.rst
    flat timing 3           76c968f  GDS        -96.1   -1245   -8.8     n/a       n/a     n/a           make_signoff_8.rst
+   mutants 3               2d3589b  RTL        n/a     n/a     n/a      n/a       n/a     n/a           mutants_3.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
 

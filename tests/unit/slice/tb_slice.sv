@@ -91,13 +91,13 @@ module tb_slice;
   logic [1:0]               expect_flags [int];
   logic [LANE_SUM_BITS-1:0] held_sum;
   logic [CODE_BITS-1:0]     held_rdata;
-  bit                       sum_valid  = 0;
-  bit                       hold_sums  = 1;
-  bit                       held_valid = 0;
-  int                       cycle      = 0;
-  int                       loads      = 0;
-  int                       checks     = 0;
-  int                       errors     = 0;
+  bit                       sum_valid    = 0;
+  bit                       hold_outputs = 1;
+  bit                       held_valid   = 0;
+  int                       cycle        = 0;
+  int                       loads        = 0;
+  int                       checks       = 0;
+  int                       errors       = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -150,16 +150,17 @@ module tb_slice;
   // ==========================================================================
 
   // Outputs are sampled and new inputs driven on the falling edge. Inputs
-  // driven in cycle d are captured at the rising edge that ends it. The sums
-  // and the bank word hold between results, so they are checked in every
-  // cycle once a first result is known.
+  // driven in cycle d are captured at the rising edge that ends it. In the
+  // top's schedule the sums and the bank word hold between results, so they
+  // are checked in every cycle once a first result is known. Free order
+  // checks them only in the cycle that carries a result.
   task automatic check_outputs();
     logic [1:0] flags;
     if (expect_sum.exists(cycle)) begin
       held_sum  = expect_sum[cycle];
       sum_valid = 1;
     end
-    if (sum_valid && (hold_sums || expect_sum.exists(cycle))) begin
+    if (sum_valid && (hold_outputs || expect_sum.exists(cycle))) begin
       checks++;
       if (lane_sum !== held_sum)
         fail($sformatf("lane_sum %h, expected %h", lane_sum, held_sum));
@@ -168,7 +169,7 @@ module tb_slice;
       held_rdata = expect_rdata[cycle];
       held_valid = 1;
     end
-    if (held_valid) begin
+    if (held_valid && (hold_outputs || expect_rdata.exists(cycle))) begin
       checks++;
       if (bank_rdata !== held_rdata)
         fail($sformatf("bank_rdata %h, expected %h", bank_rdata, held_rdata));
@@ -406,11 +407,24 @@ module tb_slice;
     next_cycle();
   endtask
 
-  task automatic free_order();
+  // A reference load goes only with no shift, and a staging load never with
+  // a step
+  task automatic random_cycle();
     logic [1:0] shift;
     int         load;
     int         current_row;
+    shift = $urandom_range(1) == 0 ? SHIFT_NONE : 2'($urandom_range(3, 1));
+    load  = int'($urandom_range(2));
+    if (load == LOAD_REFERENCE && shift != SHIFT_NONE)
+      load = LOAD_NONE;
+    if (load == LOAD_STAGING && shift == SHIFT_STEP)
+      load = LOAD_NONE;
+    current_row = $urandom_range(2) == 0 ? int'($urandom_range(REF_ROWS - 1)) : NO_ROW;
+    free_cycle(shift, 1'($urandom), load, int'($urandom_range(REF_ROWS - 1)), int'($urandom_range(1)),
+               $urandom_range(9) == 0, current_row, $urandom_range(1) == 0);
+  endtask
 
+  task automatic free_order();
     // Fill in reverse order with the current rows from row 3 down, then fill
     // again in order with a compute in every cycle
     for (int n = 2 * REF_ROWS - 1; n >= 0; n--)
@@ -441,18 +455,131 @@ module tb_slice;
     free_cycle(SHIFT_NONE, 1'b0, LOAD_NONE, 0, 0, 1'b1, 2, 1'b1);
     free_cycle(SHIFT_NONE, 1'b0, LOAD_NONE, 0, 0, 1'b0, NO_ROW, 1'b1);
 
-    // Random legal operations. A reference load goes only with no shift, and
-    // a staging load never with a step.
-    for (int n = 0; n < FREE_CYCLES; n++) begin
-      shift = $urandom_range(1) == 0 ? SHIFT_NONE : 2'($urandom_range(3, 1));
-      load  = int'($urandom_range(2));
-      if (load == LOAD_REFERENCE && shift != SHIFT_NONE)
-        load = LOAD_NONE;
-      if (load == LOAD_STAGING && shift == SHIFT_STEP)
-        load = LOAD_NONE;
-      current_row = $urandom_range(2) == 0 ? int'($urandom_range(REF_ROWS - 1)) : NO_ROW;
-      free_cycle(shift, 1'($urandom), load, int'($urandom_range(REF_ROWS - 1)), int'($urandom_range(1)),
-                 $urandom_range(9) == 0, current_row, $urandom_range(1) == 0);
+    // Random legal operations
+    for (int n = 0; n < FREE_CYCLES; n++)
+      random_cycle();
+    repeat (6)
+      next_cycle();
+  endtask
+
+  // ==========================================================================
+  // Resets in free order
+  // ==========================================================================
+
+  // Resets of 1 to 4 cycles in random traffic. Neither specification gives
+  // the lane registers after a reset, or the sums and the read word of an
+  // operation or access whose pipeline meets it, so those are not checked, and
+  // the lane is loaded again before its next compute. As in the scheduled
+  // part, the check-bit flags of a load that meets the reset are expected low.
+  localparam int RESET_ROUNDS = 48;
+  localparam int FIRST_FRESH  = 32;
+
+  logic [CODE_BITS-1:0] free_memory [int];
+  int                   free_written [$];
+  int                   next_fresh       = FIRST_FRESH;
+  int                   free_resets_done = 0;
+
+  // Every address is written once, because the kit's SRAM model ORs a write
+  // into the old word
+  task automatic free_bank(input bit read);
+    int address;
+    if (read || $urandom_range(7) < 3) begin
+      if (free_written.size() > 0) begin
+        address     = free_written[$urandom_range(free_written.size() - 1)];
+        bank_enable = 1'b1;
+        bank_write  = 1'b0;
+        bank_addr   = BANK_ADDR_BITS'(address);
+        expect_rdata[cycle + 3] = free_memory[address];
+      end
+    end else if ($urandom_range(2) == 0 && next_fresh < (1 << BANK_ADDR_BITS)) begin
+      free_memory[next_fresh] = random_code();
+      bank_enable = 1'b1;
+      bank_write  = 1'b1;
+      bank_addr   = BANK_ADDR_BITS'(next_fresh);
+      bank_wdata  = free_memory[next_fresh];
+      free_written.push_back(next_fresh);
+      next_fresh++;
+    end
+  endtask
+
+  task automatic drop_expectations(input int from);
+    int keys [$];
+    foreach (expect_sum[c])
+      if (c >= from)
+        keys.push_back(c);
+    foreach (keys[i])
+      expect_sum.delete(keys[i]);
+    keys = {};
+    foreach (expect_flags[c])
+      if (c >= from)
+        keys.push_back(c);
+    foreach (keys[i])
+      expect_flags.delete(keys[i]);
+    keys = {};
+    foreach (expect_rdata[c])
+      if (c >= from)
+        keys.push_back(c);
+    foreach (keys[i])
+      expect_rdata.delete(keys[i]);
+  endtask
+
+  // rst_n is low for length cycles from cycle R, and the lane is in reset from
+  // R + 1 to R + length. The operations and the read of cycle R are still
+  // taken, so results from R + 2 on meet the reset.
+  task automatic free_reset(input int length);
+    int half_order [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int row_order  [$] = '{0, 1, 2, 3};
+
+    rst_n = 1'b0;
+    free_bank(1'b1);
+    random_cycle();
+    drop_expectations(cycle + 1);
+    free_resets_done++;
+
+    // Nothing is taken in reset, a write of all ones included
+    for (int n = 1; n <= length; n++) begin
+      if (free_written.size() > 0) begin
+        bank_enable = 1'b1;
+        bank_write  = 1'b1;
+        bank_addr   = BANK_ADDR_BITS'(free_written[$urandom_range(free_written.size() - 1)]);
+        bank_wdata  = '1;
+      end
+      lane_load     = 1'($urandom);
+      lane_shift    = 2'($urandom);
+      lane_compute  = 1'($urandom);
+      lane_swap     = 1'($urandom);
+      lane_cur_load = 1'($urandom);
+      if (n == length)
+        rst_n = 1'b1;
+      next_cycle();
+    end
+
+    // Lane loaded again in random order. The first cycle after the reset
+    // carries a read and the first load.
+    half_order.shuffle();
+    row_order.shuffle();
+    for (int n = 0; n < 2 * REF_ROWS; n++) begin
+      free_bank(n == 0);
+      free_cycle(SHIFT_NONE, 1'b0, LOAD_REFERENCE, half_order[n] / 2, half_order[n] % 2, 1'b0,
+                 n < REF_ROWS ? row_order[n] : NO_ROW, 1'b0);
+    end
+    free_bank(1'b0);
+    free_cycle(SHIFT_NONE, 1'b0, LOAD_STAGING, 0, 0, 1'b0, NO_ROW, 1'b0);
+    free_bank(1'b0);
+    free_cycle(SHIFT_NONE, 1'b0, LOAD_STAGING, 0, 1, 1'b1, NO_ROW, 1'b0);
+  endtask
+
+  task automatic free_resets();
+    for (int n = 0; n < RESET_ROUNDS; n++) begin
+      repeat ($urandom_range(120, 20)) begin
+        free_bank(1'b0);
+        random_cycle();
+      end
+      free_reset(n % 4 + 1);
+    end
+    repeat (20) begin
+      free_bank(1'b0);
+      random_cycle();
     end
     repeat (6)
       next_cycle();
@@ -565,12 +692,14 @@ module tb_slice;
       next_cycle();
 
     // Lane operations outside the top's schedule
-    sum_valid = 0;
-    hold_sums = 0;
+    sum_valid    = 0;
+    hold_outputs = 0;
     free_order();
+    free_resets();
 
     if (errors == 0)
-      $display("PASS tb_slice: %0d checks, %0d loaded words, %0d sums in free order", checks, loads, free_sums);
+      $display("PASS tb_slice: %0d checks, %0d loaded words, %0d sums in free order, %0d resets", checks, loads,
+               free_sums, free_resets_done);
     else
       $fatal(1, "FAIL tb_slice: %0d of %0d checks failed", errors, checks);
     $finish;
