@@ -261,8 +261,10 @@ module tb_anteater_ime;
   bit           core_was_reset  = 1'b0;
   bit           core_released   = 1'b0;
 
-  // Core domain's reset register
-  bit           core_reset_n    = 1'b0;
+  // Core domain's reset register. The design's register may power up either
+  // way, so this copy starts high and the safety checks begin one edge after it
+  // has sampled rst_n low.
+  bit           core_reset_n    = 1'b1;
 
   // Accesses presented with a core reset, and the response expected
   bit           reset_write     = 1'b0;
