@@ -113,5 +113,13 @@ typical-only timing view are estimates.
    anteater_ime signoff 8  76c968f  GDS        -63.2   -1098   met      n/a       n/a     139,153 core  make_signoff_8.rst
    flat timing 3           76c968f  GDS        -96.1   -1245   -8.8     n/a       n/a     n/a           make_signoff_8.rst
    mutants 3               2d3589b  RTL        n/a     n/a     n/a      n/a       n/a     n/a           mutants_3.rst
+   anteater_ime cts 11     62d69f0  CTS        n/a     n/a     n/a      n/a       n/a     n/a           make_signoff_9.rst
+   anteater_ime grt 15     62d69f0  GRT        -54.2   n/a     n/a      n/a       n/a     n/a           make_signoff_9.rst
+   anteater_ime place 9    7412813  placement  +0.3    0       n/a      n/a       n/a     n/a           make_signoff_9.rst
+   anteater_ime cts 12     7412813  CTS        -1.5    -1.5    +3.7     n/a       n/a     n/a           make_signoff_9.rst
+   anteater_ime grt 16     7412813  GRT        +0.8    0       +5.0     0         n/a     115,075 cells make_signoff_9.rst
+   anteater_ime route 10   7412813  route      -11.5   -17.1   -1.6     n/a       0       n/a           make_signoff_9.rst
+   ime_slice signoff 9     7412813  GDS        +5.6    0       +7.2     n/a       0       13,242 core   make_signoff_9.rst
+   anteater_ime signoff 9  7412813  GDS        -9.6    -11.5   -1.6     n/a       0       139,153 core  make_signoff_9.rst
+   flat timing 4           7412813  GDS        -22.5   n/a     -12.0    n/a       n/a     n/a           make_signoff_9.rst
    ======================  =======  =========  ======  ======  =======  ========  ======  ============  ==========================
-

@@ -1,17 +1,17 @@
 name,figure,value
 anteater_ime,bench_mb_cycles,544
-anteater_ime,cell_area_um2,7578.89
+anteater_ime,cell_area_um2,7676.54
 anteater_ime,core_area_um2,139153
 anteater_ime,die_area_um2,139968
 anteater_ime,excepted_endpoints,80
 anteater_ime,exceptions,4
-anteater_ime,hold_slack_ns,0.002939
+anteater_ime,hold_slack_ns,-0.001601
 anteater_ime,period_ns,0.888889
-anteater_ime,power_mw,235.177
-anteater_ime,setup_slack_ns,-0.063237
-anteater_ime,synth_cells,40169
-anteater_ime,timed_endpoints,47876
-anteater_ime,wire_length_um,970000
+anteater_ime,power_mw,235.188
+anteater_ime,setup_slack_ns,-0.009624
+anteater_ime,synth_cells,40112
+anteater_ime,timed_endpoints,47910
+anteater_ime,wire_length_um,966840
 ime_slice,bench_mb_cycles,544
 ime_slice,cell_area_um2,5307.86
 ime_slice,core_area_um2,13380.9
