@@ -141,8 +141,12 @@ first ``axi_clk`` edge at which ``rst_n`` is sampled low until the first edge
 at which it is sampled high, so no command reaches core logic in reset. The
 AXI domain samples ``rst_n`` in a register first, because a direct path from
 ``rst_n`` to an AXI output would leave only half an AXI cycle. A write that was
-accepted before the sample fell, and whose strobe to the core meets the reset,
-returns SLVERR.
+accepted before the sample fell, and whose strobe reaches the core at an edge
+where the core's units are in reset, returns SLVERR. The core's units are reset
+by the top's reset register, one cycle behind ``rst_n``, so a reset of one
+cycle that ends just before the strobe still answers SLVERR, and one that
+begins in the strobe's own cycle answers OKAY and then clears the command's
+effect.
 
 1.6 Safety outputs
 ------------------

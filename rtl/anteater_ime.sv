@@ -721,6 +721,7 @@ module anteater_ime
     .axi_clk                 (axi_clk),
     .axi_rst_n               (axi_rst_n),
     .rst_n                   (rst_n),
+    .core_reset_n            (reset_n),
     .s_axi_awvalid           (s_axi_awvalid),
     .s_axi_awready           (s_axi_awready),
     .s_axi_awaddr            (s_axi_awaddr),

@@ -8,6 +8,7 @@ module ime_axi_registers
   input  logic                                      axi_clk,
   input  logic                                      axi_rst_n,
   input  logic                                      rst_n,
+  input  logic                                      core_reset_n,
 
   // AXI4-Lite slave
   input  logic                                      s_axi_awvalid,
@@ -189,7 +190,9 @@ module ime_axi_registers
 
   // Write response
   // The response waits for the edge at which the core takes the request. A
-  // request that meets the core reset there is lost and answered with SLVERR.
+  // request that meets the core's reset there is lost and answered with
+  // SLVERR. The core's units are reset by the top's reset register, one cycle
+  // behind rst_n, so the response samples that register.
   logic                                             request_live;
 
   assign request_live = request_flush | request_resume | request_clear_counters |
@@ -199,7 +202,7 @@ module ime_axi_registers
     if (!axi_rst_n) begin
       s_axi_bresp <= RESP_OKAY;
     end else if (response_wait) begin
-      s_axi_bresp <= (request_live & ~rst_n) ? RESP_SLVERR : RESP_OKAY;
+      s_axi_bresp <= (request_live & ~core_reset_n) ? RESP_SLVERR : RESP_OKAY;
     end
   end
 
