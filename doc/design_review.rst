@@ -15,8 +15,10 @@ plan, and each searched the whole design for one kind of failure: ordinary
 operation, limits, errors and mode changes, and the budgets. A fault was
 reported only with a case worked through the plan that shows it. The review
 found 17 faults, 6 of high and 11 of medium severity, and the plan was changed
-as each fix below says. The fixes are part of the Anteater-IME Design
-Specification.
+as each fix below says. The top's reset register, added after RTL freeze, was
+reviewed by one further independent read given the requirements and the
+change, which found one fault of medium severity (R18). The fixes are part of
+the Anteater-IME Design Specification.
 
 The table gives the failing case, its severity, the fix and the test or run
 that covers it. Test names are the testbench's runs (``+test=NAME``).
@@ -115,3 +117,8 @@ that covers it. Test names are the testbench's runs (``+test=NAME``).
      - medium
      - The top's analysis takes each slice's power from the routed slice under the sustained workload and fails without it.
      - sign-off ``ir`` of the top, which counts each slice copy with the power of the slice's own run (26.3 mW in make signoff 4)
+   * - R18
+     - A write to ``INJECT`` or ``COMMAND`` is accepted, and a core reset ends in the ``clk`` cycle that starts on the shared edge before its strobe. The core units take the strobe in reset and drop it, but the AXI domain samples ``rst_n`` high and answers OKAY.
+     - medium
+     - The write response samples the top's reset register, which is the reset that the core units see at the edge where they take the strobe.
+     - run ``reset_short``, its last two short resets, after a write of ``INJECT`` (SLVERR) and of ``COMMAND`` (OKAY), and the register unit test

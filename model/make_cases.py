@@ -892,22 +892,37 @@ def reset_axi():
     return case
 
 
-# Length, point, first edge and wait of each short reset. Search 1 starts
-# before result 0 of its segment leaves, and a trace of the sequencer on the
-# RTL put the fill of its strip s from 136 s - 24 cycles after that result, so
-# a fill wait lands about three entries into the fill. A macroblock wait
-# counts beats of macroblock 2 accepted before the reset.
+# Length, point, first edge, wait and write of each short reset. Search 1
+# starts before result 0 of its segment leaves, and a trace of the sequencer
+# on the RTL put the fill of its strip s from 136 s - 24 cycles after that
+# result, so a fill wait lands about three entries into the fill. A
+# macroblock wait counts beats of macroblock 2 accepted before the reset.
+# A write, where one is given, is accepted one AXI cycle before the reset.
 SHORT_RESETS = [
-    (1, "search",     EDGE_SHARED,  300),
-    (2, "fill",       EDGE_BETWEEN, 115),
-    (3, "macroblock", EDGE_SHARED,  7),
-    (2, "search",     EDGE_SHARED,  170),
-    (3, "fill",       EDGE_SHARED,  251),
-    (1, "macroblock", EDGE_BETWEEN, 11),
-    (3, "search",     EDGE_BETWEEN, 420),
-    (1, "fill",       EDGE_BETWEEN, 388),
-    (2, "macroblock", EDGE_BETWEEN, 5),
+    (1, "search",     EDGE_SHARED,  300, None),
+    (2, "fill",       EDGE_BETWEEN, 115, None),
+    (3, "macroblock", EDGE_SHARED,  7,   None),
+    (2, "search",     EDGE_SHARED,  170, None),
+    (3, "fill",       EDGE_SHARED,  251, None),
+    (1, "macroblock", EDGE_BETWEEN, 11,  None),
+    (3, "search",     EDGE_BETWEEN, 420, None),
+    (1, "fill",       EDGE_BETWEEN, 388, None),
+    (2, "macroblock", EDGE_BETWEEN, 5,   None),
+    (1, "search",     EDGE_BETWEEN, 200, (INJECT, ARM | 90)),
+    (1, "search",     EDGE_SHARED,  260, (COMMAND, FLUSH)),
 ]
+
+# Clk edges counted from the shared edge of a write's handshake. The request
+# register loads at edge 2 and the core takes the strobe at edge 4. The core's
+# units follow rst_n one edge late, through the top's reset register.
+STROBE_EDGE = 4
+
+
+def short_reset_response(length, edge):
+    """Response of a write accepted one AXI cycle before a short core reset."""
+    first_sample = 3 if edge == EDGE_BETWEEN else 4
+    in_reset = first_sample + 1 <= STROBE_EDGE <= first_sample + length
+    return SLVERR if in_reset else OKAY
 
 
 def reset_short():
@@ -959,7 +974,7 @@ def reset_short():
 
         # Short core reset in search 1, in one of its strip fills, or in the
         # load of macroblock 2
-        length, point, edge, wait = SHORT_RESETS[segment]
+        length, point, edge, wait, write = SHORT_RESETS[segment]
         if point == "macroblock":
             case.command("WAIT_CYCLES", 100)
             case.command("MB_LIMIT", mb_start + 48)
@@ -967,9 +982,16 @@ def reset_short():
         else:
             case.command("MB_LIMIT", mb_start + 48)
             case.command("WAIT_CYCLES", wait, 0, f"{point} of search 1")
-        case.command("PREPARE_WRITE", CONTROL, 1)
-        case.command("PREPARE_READ", ID, ID_VALUE)
-        case.command("PULSE_ON", 0, edge, f"{length}-cycle core reset")
+        if write:
+            address, data = write
+            response = short_reset_response(length, edge)
+            case.reset_write(address, data, response, "accepted one AXI cycle before the reset")
+            case.command("PREPARE_READ", ID, ID_VALUE)
+            case.command("PULSE_ON", 0, edge | WRITE_BEFORE << 2, f"{length}-cycle core reset after the write")
+        else:
+            case.command("PREPARE_WRITE", CONTROL, 1)
+            case.command("PREPARE_READ", ID, ID_VALUE)
+            case.command("PULSE_ON", 0, edge, f"{length}-cycle core reset")
 
     case.end()
     return case

@@ -10,7 +10,7 @@ module tb_anteater_ime;
   // Sizes and script commands
   // ==========================================================================
 
-  localparam int REFILL_DEPTH  = 4096;
+  localparam int REFILL_DEPTH  = 8192;
   localparam int MB_DEPTH      = 1024;
   localparam int RESULT_DEPTH  = 1024;
   localparam int SCRIPT_DEPTH  = 1024;
@@ -956,6 +956,8 @@ module tb_anteater_ime;
         end
 
         OP_STREAMS: begin
+          if (a > REFILL_DEPTH || int'(b) > MB_DEPTH)
+            report("case streams longer than the bench's memories");
           refill_total = a;
           mb_total     = int'(b);
         end
@@ -1075,6 +1077,13 @@ module tb_anteater_ime;
         end
 
         OP_AXI_DONE: begin
+          if (reset_write) begin
+            wait_write(response);
+            if (response !== reset_wresp)
+              report($sformatf("write of %h to %h accepted before the short core reset: response %b, expected %b",
+                               reset_wdata, reset_waddr, response, reset_wresp));
+            reset_write = 1'b0;
+          end
           if (prepared_write) begin
             wait_write(response);
             if (response !== OKAY)
@@ -1199,7 +1208,20 @@ module tb_anteater_ime;
         // Short core reset, from one edge (b[1:0]) for exactly a edges, with
         // valid high on every core input and the prepared AXI accesses
         // presented as it begins. The stream pointers are moved in between.
+        // With b[2] the reset write is accepted first, and the edge is chosen
+        // from the shared edge one AXI cycle after its handshake.
         OP_PULSE_ON: begin
+          if (reset_write && b[2]) begin
+            start_write(reset_waddr, reset_wdata);
+            waited = 0;
+            while (!(aw_done && w_done) && waited < AXI_TIMEOUT) begin
+              tick();
+              waited++;
+            end
+            if (!(aw_done && w_done))
+              report($sformatf("write of %h to %h before the short core reset was not accepted", reset_wdata, reset_waddr));
+            repeat (2) tick();
+          end
           align_edge(b[1:0]);
           rst_n       = 1'b0;
           core_force  = 1'b1;

@@ -18,6 +18,15 @@ module tb_registers;
 
   always #(CLK_HALF) clk = ~clk;
 
+  // Top's reset register
+  // The core's units and the write response follow rst_n one clk cycle late,
+  // as in the top.
+  logic reset_n = 1'b0;
+
+  always @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Rising edges of axi_clk fall on every other rising edge of clk
   initial begin
     #(CLK_HALF);
@@ -90,6 +99,7 @@ module tb_registers;
     .axi_clk                 (axi_clk),
     .axi_rst_n               (axi_rst_n),
     .rst_n                   (rst_n),
+    .core_reset_n            (reset_n),
     .s_axi_awvalid           (s_axi_awvalid),
     .s_axi_awready           (s_axi_awready),
     .s_axi_awaddr            (s_axi_awaddr),
@@ -136,7 +146,7 @@ module tb_registers;
 
   ime_core_registers u_core (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (reset_n),
     .phase_toggle             (phase_toggle),
     .control_search_enable    (control_search_enable),
     .request_flush            (request_flush),
@@ -214,10 +224,10 @@ module tb_registers;
     end
 
     // Units in reset ignore the strobes
-    if (rst_n && command_flush) flush_count++;
-    if (rst_n && command_resume) resume_count++;
-    if (rst_n && u_core.clear_counters) clear_count++;
-    if (rst_n && inject_arm) begin
+    if (reset_n && command_flush) flush_count++;
+    if (reset_n && command_resume) resume_count++;
+    if (reset_n && u_core.clear_counters) clear_count++;
+    if (reset_n && inject_arm) begin
       arm_count++;
       armed_fields = {inject_lockstep, inject_double, inject_bit};
       inject_armed_memory <= ~inject_lockstep;
@@ -226,7 +236,7 @@ module tb_registers;
 
   // A clear of the counters wins over events in the same cycle
   always @(posedge clk) begin
-    if (rst_n && u_core.clear_counters) begin
+    if (reset_n && u_core.clear_counters) begin
       #1;
       expect_equal("corrected_count after clear", 32'(corrected_count), 0);
       expect_equal("uncorrectable_count after clear", 32'(uncorrectable_count), 0);
@@ -238,7 +248,7 @@ module tb_registers;
   int status_races = 0;
 
   always @(posedge clk) begin
-    if (rst_n && u_core.error_clear[1] && u_core.corrected_seen) begin
+    if (reset_n && u_core.error_clear[1] && u_core.corrected_seen) begin
       status_races++;
       #1;
       if (!error_status[1]) fail("status clear won over an event in the same cycle");
@@ -402,23 +412,24 @@ module tb_registers;
     #1;
   endtask
 
-  // The request of a write performed at edge H+1 is taken at H+2. A one-cycle
-  // core reset ends either at H+1 or at the clk edge between H+1 and H+2.
-  task automatic short_reset_write(input int late, input int parity);
+  // Counted in clk edges from the write's handshake, the request loads at
+  // edge 2 and the core takes it at edge 4. A one-cycle core reset that
+  // begins after edge 2 holds the core's units in reset at edge 4, so the
+  // request is lost and answered with SLVERR.
+  task automatic short_reset_write(input int start, input int parity);
     logic [1:0] response;
+    logic [1:0] wanted;
     int         flushes;
     repeat (parity) @(posedge axi_clk);
     flushes = flush_count;
+    wanted  = (start == 2) ? 2'b10 : 2'b00;
     fork
       axi_write(COMMAND, 32'h1, TOGETHER, 0, response);
       begin
         @(posedge axi_clk);
         while (!(s_axi_awvalid && s_axi_awready)) @(posedge axi_clk);
-        if (late == 0) begin
-          @(posedge clk);
-        end else begin
-          @(posedge axi_clk);
-        end
+        #1;
+        repeat (start) @(posedge clk);
         #1;
         rst_n = 1'b0;
         @(posedge clk);
@@ -426,9 +437,10 @@ module tb_registers;
         rst_n = 1'b1;
       end
     join
-    expect_equal($sformatf("write with a short rst_n (%0d, %0d)", late, parity), 32'(response), 0);
+    expect_equal($sformatf("write with a short rst_n (%0d, %0d)", start, parity), 32'(response), 32'(wanted));
     core_cycles(4);
-    expect_equal($sformatf("flushes after a short rst_n (%0d, %0d)", late, parity), flush_count, flushes + 1);
+    expect_equal($sformatf("flushes after a short rst_n (%0d, %0d)", start, parity), flush_count,
+                 flushes + (wanted == 2'b00 ? 1 : 0));
   endtask
 
   // ==========================================================================
@@ -706,10 +718,10 @@ module tb_registers;
     core_cycles(4);
     expect_equal("flushes", flush_count, flushes);
 
-    // A core reset that ends before the request's edge does not lose it
-    for (int late = 0; late < 2; late++) begin
+    // One-cycle core resets around the request's edge
+    for (int start = 0; start < 4; start++) begin
       for (int parity = 0; parity < 2; parity++) begin
-        short_reset_write(late, parity);
+        short_reset_write(start, parity);
       end
     end
 
