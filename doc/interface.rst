@@ -140,7 +140,9 @@ return the old value to the read.
 first ``axi_clk`` edge at which ``rst_n`` is sampled low until the first edge
 at which it is sampled high, so no command reaches core logic in reset. The
 AXI domain samples ``rst_n`` in a register first, because a direct path from
-``rst_n`` to an AXI output would leave only half an AXI cycle. A write that was
+``rst_n`` to an AXI output would leave only half an AXI cycle. The strobe of a
+write to ``COMMAND`` or ``INJECT`` reaches the core at the second ``axi_clk``
+edge after the write's handshake, the fourth ``clk`` edge. A write that was
 accepted before the sample fell, and whose strobe reaches the core at an edge
 where the core's units are in reset, returns SLVERR. The core's units are reset
 by the top's reset register, one cycle behind ``rst_n``, so a reset of one
