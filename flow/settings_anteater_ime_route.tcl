@@ -59,8 +59,10 @@ set block_tree_repeat    120.0
 set grt_adjustment        0.15
 # Slew repair at global route aims this many percent under the limit. At 10
 # the routed top had 120 pins over the 320 ps limit at SS, by up to 31%
-# (run anteater_ime signoff 1).
-set grt_slew_margin       20
+# (run anteater_ime signoff 1). At 20 it had 82, whose routed slew was 1.36
+# to 1.96 times the global route's estimate on the same nets; 81 of them
+# stood over 192 ps there (make signoff 9).
+set grt_slew_margin       40
 set grt_layer_adjustments {}
 set grt_congestion_iterations 10
 set grt_overflow_allowed      0
