@@ -150,7 +150,9 @@ Sign-off
 - Top (run anteater_ime signoff 9): ``SIGNOFF FAIL anteater_ime``, 25
   passed; failed gatesim (0 of 18, the same bench assumption), levels (the
   slice's report says FAIL) and record (``runs/signoff.csv`` held make
-  signoff 8's setup, now this run's); open slack and electrical.
+  signoff 8's setup, now this run's); open slack and electrical. With the
+  fixed bench, ``signoff run signoff/anteater_ime.toml --only gatesim`` on
+  this build passes 18 of 18.
 
   ======================  ===========================================
   Check                   Result
@@ -202,9 +204,9 @@ One further independent review of the reset register, given the
 requirements and the change, found one fault (review finding R18): a write
 of ``INJECT`` or ``COMMAND`` accepted before a core reset that ends in the
 ``clk`` cycle before its strobe was dropped by the core's units and answered
-OKAY. The fix (the write response samples the top's reset register) and its
-bench case come after this build and need a rebuild of the top from
-synthesis. On the fix, the bench's new case passes and fails on this
+OKAY. The fix (the write response samples the top's reset register,
+``addfab4``) and its bench case (``ba31982``) come after this build and
+need a rebuild of the top from synthesis. On the fix, the bench's new case passes and fails on this
 build's RTL (``reset_short``: ``response 00, expected 10``).
 
 Not done
@@ -212,4 +214,5 @@ Not done
 
 The routed repair with slew buffers (``TOP_ECO_ROUTE=1``) was not run. It
 costs a second route of about 1 h 34 min, and the next build starts from
-synthesis anyway for finding R18. The slice budgets were not rederived.
+synthesis anyway for finding R18. That build also takes a slew margin of
+40% at global route (``3b4616e``). The slice budgets were not rederived.

@@ -98,12 +98,14 @@ Open:
 - Review finding R18: a write to `INJECT` or `COMMAND` accepted before a
   one-cycle core reset that ends just before its strobe was dropped but
   answered OKAY. The fix (the write response samples the top's reset
-  register) and its bench case are on `main` after make signoff 9, whose
-  layout lacks it; the top needs a rebuild from synthesis.
+  register, `addfab4`) and its bench case (`ba31982`) came after make
+  signoff 9, whose layout lacks them; the top needs a rebuild from
+  synthesis, which will also take the 40% slew margin at global route
+  (`3b4616e`).
 - Gate simulation failed at both levels in make signoff 9 on the bench's
   assumption that the reset register powers up at 0; with the bench fixed
   (`4f1ac91`) side runs of `--only gatesim` pass on the slice (16 of 16)
-  and the top. Both verdicts wait for a whole run.
+  and the top (18 of 18). Both verdicts wait for a whole run.
 - Top setup -9.6 ps at SS on 3 endpoints (`refill_data[48]` through its port
   buffer and 126 um of wire to `refill_code[48]`, clocked 80 ps before the
   registers' mean) and hold -1.6 ps at FF on 2 endpoints. The top's routed
