@@ -196,6 +196,8 @@ Own checks
   695.4 and 723.5 ps), which the top's tree, balanced to the slice's
   global-route view, does not see.
 - Unit tests: all seven pass.
+- ``make handoff``: views of both levels, read back on the hand-off
+  netlists and SPEF against sign-off's slack: ``READBACK PASS``.
 
 Found after the build
 ---------------------

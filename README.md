@@ -90,7 +90,7 @@ Closed in this state:
   scan through every chain of both levels, and the seven unit tests pass.
 - Hand-off views from one target, `make handoff`; the plain SDC of each
   mode and corner, read back on the hand-off netlist and SPEF, gives
-  sign-off's worst slack (make signoff 8: `READBACK PASS`).
+  sign-off's worst slack (make signoff 9: `READBACK PASS`).
 - CI: `.ci/run` is run on a clean clone of each landed state with an empty
   HOME; its last result is given in the session's closing record.
 
