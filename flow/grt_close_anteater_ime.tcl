@@ -8,10 +8,11 @@
 # on the paths from rst_n to the slices' reset pins (make signoff 7, first
 # global route). Each round repairs slews, setup and then hold on the rerouted
 # database, legalizes and routes the touched nets again, until all three are
-# met or the rounds are spent. The slews are repaired here as well, because the
-# timing repair after the stage's own electrical repair left 15 pins over the
-# slew margin, place16336/A at 466 ps against 320, which sign-off then read at
-# 454 ps (make signoff 8). Sourced by flow/global_route.tcl.
+# met, setup and hold with their margins, or the rounds are spent. The slews
+# are repaired here as well, because the timing repair after the stage's own
+# electrical repair left 15 pins over the slew margin, place16336/A at 466 ps
+# against 320, which sign-off then read at 454 ps (make signoff 8). Sourced
+# by flow/global_route.tcl.
 
 # Rounds at most
 set grt_close_rounds 3
@@ -61,11 +62,11 @@ for {set round 1} {$round <= $grt_close_rounds} {incr round} {
     puts [format "grt_close: round %d, setup %.2f ps, hold %.2f ps" $round $setup $hold]
     set slews [sta::max_slew_violation_count]
     puts [format "grt_close: round %d, %d slew violations" $round $slews]
-    if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0} {
+    if {$setup >= $setup_margin && $hold >= $hold_margin && $slews == 0} {
         break
     }
     repair_design -slew_margin $grt_slew_margin -cap_margin 10
-    if {$setup < 0.0} {
+    if {$setup < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     }
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]

@@ -37,13 +37,19 @@ set balance_limit        40
 set balance_buffer       BUFx4_ASAP7_75t_L
 set balance_delay_cell   HB4xp67_ASAP7_75t_L
 set balance_step         60.0
+# The routed top read setup 10.4 ps and hold 6.6 ps worse at sign-off than
+# at the end of global route (+0.81 to -9.6 ps on the refill_data port
+# paths, +5.04 to -1.6 ps on the s_axi_wdata port paths at FF, make signoff
+# 9), so the tree and global-route repairs aim that far over zero. The
+# placement's repair keeps the level's own margin.
+set setup_margin           12.0
+set hold_margin            10.0
 # The top is built on the slice's global-route views, and the routed slices
 # were clocked 21 to 42 ps later than those views said, which cost the paths
 # into the slices 18.4 ps of hold at FF in flat timing (run own checks 2).
 # That margin is kept at the slices' clock pins alone, as their hold
 # uncertainty (the SDC's 8 ps and 10 more), because at every register it
 # called for 7,873 hold buffers on the scan hops of the top (make signoff 4).
-set hold_margin            5.0
 set slice_hold_uncertainty 18.0
 # The slices' own clock tree: its buffer, and the longest wire between two of
 # them on the trunk from the port.
