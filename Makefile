@@ -222,7 +222,8 @@ build/%/reports/final_summary.txt: build/%/final_report.stamp
 # Slice views for the top
 # ----------------------------------------------------------------------------
 build/ime_slice/views_place/abstract.stamp: build/ime_slice/4_place.odb flow/abstract.tcl \
-        flow/timing_model.tcl flow/view_input_slew.py constraints/ime_slice_func.sdc $(call common_tcl,ime_slice) FORCE
+        flow/timing_model.tcl flow/view_checks.py flow/view_input_slew.py constraints/ime_slice_func.sdc \
+        constraints/anteater_ime_func.sdc $(call common_tcl,ime_slice) FORCE
 	@mkdir -p $(@D)
 	$(stamp)
 
@@ -232,10 +233,13 @@ build/ime_slice/views_place/ime_slice.lef: build/ime_slice/views_place/abstract.
 build/ime_slice/views_place/ime_slice_%.lib: build/ime_slice/views_place/abstract.stamp
 	export CORNER=$(shell echo $* | tr a-z A-Z) ABSTRACT_SOURCE=4_place VIEW_DIR=$(@D); \
 	    $(call run_openroad,ime_slice,flow/timing_model.tcl,timing_model_place_$*)
+	$(PYTHON) flow/view_checks.py $@ $(@:.lib=.checks.tsv) --outputs $(@:.lib=.outputs.tsv) \
+	    --late-derate-sdc constraints/anteater_ime_func.sdc
 	$(PYTHON) flow/view_input_slew.py $@ --limit 320
 
 build/ime_slice/views_grt/abstract.stamp: build/ime_slice/5_grt.odb flow/abstract.tcl \
-        flow/timing_model.tcl flow/view_input_slew.py constraints/ime_slice_func.sdc $(call common_tcl,ime_slice) FORCE
+        flow/timing_model.tcl flow/view_checks.py flow/view_input_slew.py constraints/ime_slice_func.sdc \
+        constraints/anteater_ime_func.sdc $(call common_tcl,ime_slice) FORCE
 	@mkdir -p $(@D)
 	$(stamp)
 
@@ -245,10 +249,13 @@ build/ime_slice/views_grt/ime_slice.lef: build/ime_slice/views_grt/abstract.stam
 build/ime_slice/views_grt/ime_slice_%.lib: build/ime_slice/views_grt/abstract.stamp
 	export CORNER=$(shell echo $* | tr a-z A-Z) ABSTRACT_SOURCE=5_grt VIEW_DIR=$(@D); \
 	    $(call run_openroad,ime_slice,flow/timing_model.tcl,timing_model_grt_$*)
+	$(PYTHON) flow/view_checks.py $@ $(@:.lib=.checks.tsv) --outputs $(@:.lib=.outputs.tsv) \
+	    --late-derate-sdc constraints/anteater_ime_func.sdc
 	$(PYTHON) flow/view_input_slew.py $@ --limit 320
 
 build/ime_slice/abstract.stamp: build/ime_slice/6_final.odb build/ime_slice/6_final.spef flow/abstract.tcl \
-        flow/timing_model.tcl flow/view_input_slew.py constraints/ime_slice_func.sdc $(call common_tcl,ime_slice) FORCE
+        flow/timing_model.tcl flow/view_checks.py flow/view_input_slew.py constraints/ime_slice_func.sdc \
+        constraints/anteater_ime_func.sdc $(call common_tcl,ime_slice) FORCE
 	$(stamp)
 
 # The top was placed on the placement abstract, so the final one must match it
@@ -266,6 +273,8 @@ build/ime_slice/ime_slice.lef: build/ime_slice/abstract.stamp build/ime_slice/vi
 build/ime_slice/ime_slice_%.lib: build/ime_slice/abstract.stamp
 	export CORNER=$(shell echo $* | tr a-z A-Z) ABSTRACT_SOURCE=6_final VIEW_DIR=$(@D); \
 	    $(call run_openroad,ime_slice,flow/timing_model.tcl,timing_model_$*)
+	$(PYTHON) flow/view_checks.py $@ $(@:.lib=.checks.tsv) --outputs $(@:.lib=.outputs.tsv) \
+	    --late-derate-sdc constraints/anteater_ime_func.sdc
 	$(PYTHON) flow/view_input_slew.py $@ --limit 320
 
 # ----------------------------------------------------------------------------

@@ -25,6 +25,24 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# Each slice's view gives the arc from its clock to each output at the slice's
+# early arrival without derates (flow/timing_model.tcl), so the early derate
+# above gives the slice's own early arrival. Its late arrival, with the
+# slice's derates, is up to 1.108 times that (lane_sum[61] at SS, make signoff
+# 9's routed slice), so the slices are derated late by 1.11, a figure that
+# flow/view_checks.py holds every view against. In flat timing the slices are
+# no cells of their own and take the derates above.
+set slice_late_derate 1.11
+set slice_cells {}
+foreach cell [get_cells -quiet {u_slice_a* u_slice_b*}] {
+    if {![get_property $cell is_hierarchical]} {
+        lappend slice_cells $cell
+    }
+}
+if {[llength $slice_cells]} {
+    set_timing_derate -late $slice_late_derate -cell_delay $slice_cells
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
