@@ -222,7 +222,7 @@ build/%/reports/final_summary.txt: build/%/final_report.stamp
 # Slice views for the top
 # ----------------------------------------------------------------------------
 build/ime_slice/views_place/abstract.stamp: build/ime_slice/4_place.odb flow/abstract.tcl \
-        flow/timing_model.tcl flow/view_checks.py flow/view_input_slew.py constraints/ime_slice_func.sdc \
+        flow/timing_model.tcl flow/settings_ime_slice_views.tcl flow/view_checks.py flow/view_input_slew.py constraints/ime_slice_func.sdc \
         constraints/anteater_ime_func.sdc $(call common_tcl,ime_slice) FORCE
 	@mkdir -p $(@D)
 	$(stamp)
@@ -238,7 +238,7 @@ build/ime_slice/views_place/ime_slice_%.lib: build/ime_slice/views_place/abstrac
 	$(PYTHON) flow/view_input_slew.py $@ --limit 320
 
 build/ime_slice/views_grt/abstract.stamp: build/ime_slice/5_grt.odb flow/abstract.tcl \
-        flow/timing_model.tcl flow/view_checks.py flow/view_input_slew.py constraints/ime_slice_func.sdc \
+        flow/timing_model.tcl flow/settings_ime_slice_views.tcl flow/view_checks.py flow/view_input_slew.py constraints/ime_slice_func.sdc \
         constraints/anteater_ime_func.sdc $(call common_tcl,ime_slice) FORCE
 	@mkdir -p $(@D)
 	$(stamp)
@@ -254,7 +254,7 @@ build/ime_slice/views_grt/ime_slice_%.lib: build/ime_slice/views_grt/abstract.st
 	$(PYTHON) flow/view_input_slew.py $@ --limit 320
 
 build/ime_slice/abstract.stamp: build/ime_slice/6_final.odb build/ime_slice/6_final.spef flow/abstract.tcl \
-        flow/timing_model.tcl flow/view_checks.py flow/view_input_slew.py constraints/ime_slice_func.sdc \
+        flow/timing_model.tcl flow/settings_ime_slice_views.tcl flow/view_checks.py flow/view_input_slew.py constraints/ime_slice_func.sdc \
         constraints/anteater_ime_func.sdc $(call common_tcl,ime_slice) FORCE
 	$(stamp)
 

@@ -6,6 +6,7 @@
 # clock-to-output, which hides hold at the top.
 set corners [list $::env(CORNER)]
 source flow/settings_ime_slice.tcl
+source flow/settings_ime_slice_views.tcl
 source flow/platform.tcl
 
 set source $::env(ABSTRACT_SOURCE)
