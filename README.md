@@ -8,25 +8,21 @@ eight copies of the hardened slice `ime_slice` (one reference bank of two
 SRAMs and one SAD lane each) and its own crossbar, sequencer, merges,
 comparator and registers: 16 SRAMs in all.
 
-The design is **not signed off**. Make signoff 9 (commit `7412813`,
-runs/make_signoff_9.rst) rebuilt the top with a registered reset and a
-scan-enable tree. The top's sign-off (run anteater_ime signoff 9) ends
-`SIGNOFF FAIL`: setup -9.6 ps at SS on 3 endpoints (make signoff 8:
--63.2 ps on 29), hold -1.6 ps at FF on 2 endpoints and 82 slews at SS stay
-open, and gate simulation failed on a bench assumption about the reset
-register's power-up value that is now fixed (`4f1ac91`). The slice's
-layout is make signoff 8's; its sign-off (run ime_slice signoff 9) failed
-only that gate simulation, which passes 16 of 16 in a side run with the
-fixed bench. Flat timing fails by -22.5 ps setup and -12.0 ps hold at SS,
-where the slices' registers are clocked about 120 ps before the top's. A
-review of the reset change found one fault (R18), fixed on `main` after the
-build, so the top needs a rebuild from synthesis.
+The design is **not signed off**. Make signoff 10 (commit `ac314fb`,
+runs/make_signoff_10.rst) rebuilt the top on slice timing views measured in
+the slice's own timing (runs/view_accuracy_1.rst). The slice's sign-off (run
+ime_slice signoff 10) ends `SIGNOFF PASS`. The top's timing checks (run
+anteater_ime signoff 10, `--only timing`) leave setup -14.1 ps at SS on 5
+endpoints, all on the `refill_data` port paths into `refill_code`; hold, the
+slew limits, clocks and the constraint checks pass. Flat timing (run flat
+timing 5) meets every path between the top and the slices and fails only on
+that path. The top's whole sign-off run was not made on this build.
 
 ![ime_slice routed](runs/ime_slice_routed.png)
 
 ![anteater_ime routed](runs/anteater_ime_routed.png)
 
-The slice's picture is of make signoff 6, the top's of make signoff 9.
+The slice's picture is of make signoff 6, the top's of make signoff 10.
 
 ## Targets and results
 
@@ -36,10 +32,10 @@ are power and IR drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +5.6 ps at SS | ime_slice signoff 8, runs/make_signoff_8.rst |
-| Hold, slice | no negative slack | met: +7.2 ps at FF | ime_slice signoff 8 |
-| Core clock, top | 888.9 ps | setup -9.6 ps at SS, 3 endpoints, `refill_data[48]` to `refill_code[48]`; flat -22.5 ps into `u_slice_a0` | anteater_ime signoff 9, flat timing 4 (make signoff 9) |
-| Hold, top | no negative slack | -1.6 ps at FF, 2 endpoints (`s_axi_wdata[12]`); flat -12.0 ps at SS from a slice into the top | anteater_ime signoff 9, flat timing 4 |
+| Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +5.6 ps at SS | ime_slice signoff 10, runs/make_signoff_10.rst |
+| Hold, slice | no negative slack | met: +7.2 ps at FF | ime_slice signoff 10 |
+| Core clock, top | 888.9 ps | setup -14.1 ps at SS, 5 endpoints, `refill_data[55]` to `refill_code[55]`; flat the same, every path between top and slices met (+16.9 ps into the slices) | anteater_ime signoff 10 (timing only), flat timing 5 (make signoff 10) |
+| Hold, top | no negative slack | met: +3.8 ps at FF; flat +3.8 ps at FF, +10.2 ps at SS | anteater_ime signoff 10 (timing only), flat timing 5 |
 | Sustained cycles per macroblock | at most 570 | 544 | bench `test=workload`, both sign-off runs |
 | Read latency, every bank | same, at most 8 | 5 from every bank to engine A, synthesized and routed netlists | make signoff 9 |
 | Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | make signoff 9 |
@@ -49,13 +45,13 @@ are power and IR drop.
 | Outline | 4:3, goal at most 141,400 um2 | 434.16 by 325.62 um, 141,371 um2, placed | make signoff 5 |
 | Channels and spine | at most 12 um | widest 11.88 um in both rows | own checks 4 |
 | Engine separation, pins | A west, B east; south pin order | pass | own checks 4 |
-| Top global-route overflow | 0 | 0 | anteater_ime grt 16 |
-| DRC, LVS, routing, slice | clean | pass | ime_slice signoff 8 |
+| Top global-route overflow | 0 | 0 | anteater_ime grt 17 |
+| DRC, LVS, routing, slice | clean | pass | ime_slice signoff 10 |
 | DRC, LVS, routing, top | clean | pass; router 0 violations after 1 h 34 min | anteater_ime signoff 9 |
 | SLVT share | at most 32% | 0.3% slice (make signoff 6), 1.8% top (anteater_ime signoff 6) | final reports |
 | Static IR drop, slice | 0.5% | 0.38% at 26.1 mW | ime_slice signoff 6 |
 | Static IR drop, top | 1.5% | met: 1.04% worst rail, slices' power counted (235.2 mW, estimate) | anteater_ime signoff 9 |
-| Slews | Liberty's limits | slice: none over the limit; top: 82 pins at SS (worst 439.3 ps), clock pins within limits | ime_slice signoff 9, anteater_ime signoff 9 |
+| Slews | Liberty's limits | met at both levels; top's 82 pins of make signoff 9 gone with the 40% margin at global route | ime_slice signoff 10, anteater_ime signoff 10 (timing only) |
 | Line and branch coverage | 90% | slice 100% and 100%, top 100% and 98.6% | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 of 30 and 15 of 20 (5 survivors); top 29 of 30 and 17 of 20 (4 survivors) | sign-off `mutants`; runs/mutants_1.rst to runs/mutants_3.rst |
 | Scan shift, every chain | passes | slice 4 chains, flat top 40 chains | make signoff 9 |
@@ -63,9 +59,19 @@ are power and IR drop.
 ## Status
 
 Figures below come from the records in `runs/`, each of which names its
-commit. The last build is make signoff 9 (runs/make_signoff_9.rst).
+commit. The last build is make signoff 10 (runs/make_signoff_10.rst); where
+it ran no check, make signoff 9's figures stand (runs/make_signoff_9.rst).
 
 Closed in this state:
+- Slice: `SIGNOFF PASS`, 28 checks (run ime_slice signoff 10), gate
+  simulation 16 of 16 with the fixed bench.
+- Slice timing views: each input's setup and hold and each output's arc are
+  measured in the slice's own timing (`f096e06`); with them the top reads
+  every boundary path within 2.4 ps of flat timing, setup from the slices
+  16.4 ps pessimistic (runs/view_accuracy_1.rst). Flat timing 5 meets every
+  path between the top and the slices in both modes at SS and FF.
+- Top hold and slews: hold met (+3.8 ps at FF) and no slew, capacitance or
+  fanout miss at any corner (run anteater_ime signoff 10, timing checks).
 - Specification, interface specification, integration notes and review
   table (`doc/`), with the reset register of the top and its review finding
   R18.
@@ -95,33 +101,19 @@ Closed in this state:
   an empty HOME, the R18 fix, its bench case and the unit tests included.
 
 Open:
-- Review finding R18: a write to `INJECT` or `COMMAND` accepted before a
-  one-cycle core reset that ends just before its strobe was dropped but
-  answered OKAY. The fix (the write response samples the top's reset
-  register, `addfab4`) and its bench case (`ba31982`) came after make
-  signoff 9, whose layout lacks them; the top needs a rebuild from
-  synthesis, which will also take the 40% slew margin at global route
-  (`3b4616e`).
-- Gate simulation failed at both levels in make signoff 9 on the bench's
-  assumption that the reset register powers up at 0; with the bench fixed
-  (`4f1ac91`) side runs of `--only gatesim` pass on the slice (16 of 16)
-  and the top (18 of 18). Both verdicts wait for a whole run.
-- Top setup -9.6 ps at SS on 3 endpoints (`refill_data[48]` through its port
-  buffer and 126 um of wire to `refill_code[48]`, clocked 80 ps before the
-  registers' mean) and hold -1.6 ps at FF on 2 endpoints. The top's routed
-  repair is the threshold swaps alone.
-- Top slews: 82 pins over 320 ps at SS, worst 439.3 ps. On the same nets
-  the routed slew is 1.36 to 1.96 times the global route's estimate, so
-  every one was under the 20% margin there. Next: a margin of 40% at
-  global route, which would have caught 81 of the 82, and the routed repair
-  with slew buffers (`TOP_ECO_ROUTE=1`, a second route of about 1.5 h).
-- Flat timing fails (run flat timing 4): func setup -22.5 ps at SS into
-  `u_slice_a0` and hold -12.0 ps at SS from `u_slice_b1` into the top, -2.0
-  ps at FF. The slices' registers are clocked 119 to 132 ps before the top's
-  in the flat run, which the top's tree, balanced to the slice's
-  global-route view, does not see. The slice budgets are not rederived.
-- The slice (`ime_slice`) was last signed off in make signoff 8 (`SIGNOFF
-  PASS`, 28 checks); its layout is unchanged since.
+- Top setup -14.1 ps at SS on 5 endpoints (run anteater_ime signoff 10):
+  `refill_data[55]` into `refill_code[55]`, whose clock from a copy of the
+  `u_refill` head gate arrives 87 ps before the port budgets' reference
+  register. Global route ended at +12.0 ps; the route cost 55 ps.
+- The top's whole sign-off run (drc, lvs, ir, power, function and project
+  checks), the own checks and the hand-off views were not run on make
+  signoff 10; `runs/signoff.csv` keeps make signoff 9's top figures.
+- Slice budgets: derived from flat timing 5 with a margin of 10 ps
+  (runs/flat_timing_5_budgets.rst), not yet in the slice's SDC, and the
+  slice not built against them.
+- The top's hand-off Liberty is still written by `write_timing_model` alone,
+  with the scalar checks and single output arcs that runs/view_accuracy_1.rst
+  measures on the slice's views.
 - The interface specification gives no outcome for a slice read driven in
   the cycle `rst_n` falls: the design drops it after a one-cycle reset and
   delivers it after a longer one (runs/mutants_3.rst). The top never uses
