@@ -140,10 +140,12 @@ so the slice has not been built against them.
 Not done
 --------
 
-- The top's whole sign-off run (drc, lvs, ir, power, function and project
-  checks), the own checks (floorplan checks, read latency, four-state, scan,
-  unit tests) and the hand-off views were not run on this build; make
-  signoff 9's figures stand for them.
+- Of the own checks, ``make check-final-anteater_ime`` (``CHECK PASS``)
+  and ``make read-latency`` (5 cycles from every bank to engine A and 7 to
+  engine B, synthesized and routed netlists) ran on this build. The top's
+  whole sign-off run (drc, lvs, ir, power, function and project checks), the
+  slice's floorplan check, four-state, scan, the unit tests and the hand-off
+  views were not run on it; make signoff 9's figures stand for them.
 - ``runs/signoff.csv`` keeps make signoff 9's top figures, since no whole
   top run was made.
 - Next: balance the ``u_refill`` head gate's copies to the registers' mean

@@ -37,8 +37,8 @@ are power and IR drop.
 | Core clock, top | 888.9 ps | setup -14.1 ps at SS, 5 endpoints, `refill_data[55]` to `refill_code[55]`; flat the same, every path between top and slices met (+16.9 ps into the slices) | anteater_ime signoff 10 (timing only), flat timing 5 (make signoff 10) |
 | Hold, top | no negative slack | met: +3.8 ps at FF; flat +3.8 ps at FF, +10.2 ps at SS | anteater_ime signoff 10 (timing only), flat timing 5 |
 | Sustained cycles per macroblock | at most 570 | 544 | bench `test=workload`, both sign-off runs |
-| Read latency, every bank | same, at most 8 | 5 from every bank to engine A, synthesized and routed netlists | make signoff 9 |
-| Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | make signoff 9 |
+| Read latency, every bank | same, at most 8 | 5 from every bank to engine A, synthesized and routed netlists | make signoff 10 |
+| Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | make signoff 10 |
 | Slice cells | planned 24,000, bar 72,000 | 35,733 at synthesis, 42,878 routed (taps included) | ime_slice signoff 6 |
 | Top cells, own | planned 16,000, bar 48,000 | 40,112 at synthesis, 53,252 routed (taps included) | anteater_ime signoff 9 |
 | Slice utilization | 54% (routed) | 53.8%, at a setting of 0.54 | make signoff 6, `make check-final-ime_slice` |
@@ -106,8 +106,10 @@ Open:
   `u_refill` head gate arrives 87 ps before the port budgets' reference
   register. Global route ended at +12.0 ps; the route cost 55 ps.
 - The top's whole sign-off run (drc, lvs, ir, power, function and project
-  checks), the own checks and the hand-off views were not run on make
-  signoff 10; `runs/signoff.csv` keeps make signoff 9's top figures.
+  checks), four-state, scan, the unit tests and the hand-off views were not
+  run on make signoff 10; `runs/signoff.csv` keeps make signoff 9's top
+  figures. The top's routed floorplan check (`CHECK PASS`) and read latency
+  (5 and 7 cycles from every bank) did run on it.
 - Slice budgets: derived from flat timing 5 with a margin of 10 ps
   (runs/flat_timing_5_budgets.rst), not yet in the slice's SDC, and the
   slice not built against them.
