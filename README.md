@@ -97,8 +97,9 @@ Closed in this state:
 - Hand-off views from one target, `make handoff`; the plain SDC of each
   mode and corner, read back on the hand-off netlist and SPEF, gives
   sign-off's worst slack (make signoff 9: `READBACK PASS`).
-- CI: `.ci/run` passed on a clean clone of commit `3b4616e` in 837 s, with
-  an empty HOME, the R18 fix, its bench case and the unit tests included.
+- CI: `.ci/run` passed on a clean clone of commit `ac314fb` in 1,072 s,
+  with an empty HOME, while the top's detailed route shared the machine
+  (837 s on `3b4616e` alone).
 
 Open:
 - Top setup -14.1 ps at SS on 5 endpoints (run anteater_ime signoff 10):
