@@ -62,6 +62,10 @@ RESULT_HELD  = 2
 EDGE_SHARED  = 1
 EDGE_BETWEEN = 2
 
+# PULSE_ON flags: reset timed from the reset write's strobe, inputs withdrawn
+AFTER_STROBE = 8
+WITHDRAWN    = 16
+
 SAFETY_RETRY         = 1
 SAFETY_CORRECTED     = 2
 SAFETY_UNCORRECTABLE = 4
@@ -107,6 +111,11 @@ OPCODES = {
     "RESET_READ":     0x24,
     "PULSE_ON":       0x25,
     "PULSE_OFF":      0x26,
+    "RELEASE":        0x27,
+    "WAIT_SAFETY":    0x28,
+    "CLEAR_PLANNED":  0x29,
+    "CLEAR_OFFSET":   0x2A,
+    "COVER":          0x2B,
 }
 
 # ============================================================================
@@ -997,7 +1006,181 @@ def reset_short():
     return case
 
 
-RUNS = [workload, backpressure, ecc_single, ecc_double, rows, ring, reset_core, reset_axi, reset_short]
+# Edges from the strobe of a clear of ERROR_STATUS to the header of the
+# result, swept across the cycle in which the result is checked. Each search
+# after the first of its kind takes one, with its own injected bit.
+CLEAR_OFFSETS = range(1, 8)
+CLEAR_BITS = {False: [5, 70, 133, 24, 127, 64, 140, 100],
+              True:  [5, 70, 130, 40, 100, 136, 10, 90]}
+
+
+def error_clear():
+    case = Case("error_clear", 101, columns=48)
+    first = 3
+    case.start(60000)
+    case.model.write_geometry(1, first)
+    case.model.flush()
+    case.write(ROW_GEOMETRY, 1 | first << 8, "one macroblock per row")
+    case.write(COMMAND, FLUSH, "flush loads the geometry")
+    case.poll(STATUS, IDLE | DISCARDING)
+    case.write(COMMAND, RESUME)
+    case.poll(STATUS, IDLE)
+    case.read(POSITION, first << 16)
+
+    slot = 0
+    corrected = 0
+    for double in (False, True):
+        bit_safety = SAFETY_UNCORRECTABLE if double else SAFETY_CORRECTED
+        counter = UNCORRECTABLE_COUNT if double else CORRECTED_COUNT
+        retry = SAFETY_RETRY if double else 0
+        offsets = [0] + list(CLEAR_OFFSETS)
+        for number, (offset, bit) in enumerate(zip(offsets, CLEAR_BITS[double])):
+            for column in range(5):
+                case.dma(first + column, slot + column)
+            case.macroblock(KINDS[slot % len(KINDS)], slot)
+            found = case.search(inject=ime.inject_bits(bit, double))
+            if double:
+                assert found["flags"] == ime.FLAG_MARKED | ime.FLAG_UNCORRECTABLE, found
+            else:
+                assert found["flags"] == ime.FLAG_CORRECTED, found
+                corrected += 1
+            slot += 1
+
+            # Window first, then the injection, then the macroblock that
+            # starts the search. The bit is cleared again first, so that a bit
+            # left high by one search cannot hide a failure in the next.
+            case.refill_limit(len(case.refill))
+            case.command("WAIT_REFILL", len(case.refill), 2000)
+            case.write(ERROR_STATUS, bit_safety)
+            case.write(INJECT, ARM | (DOUBLE if double else 0) | bit, "taken by the first load on row port 0")
+            case.poll(STATUS, IDLE | INJECT_ARMED)
+            if offset == 0:
+                case.command("RELEASE", len(case.macroblocks) * 16, 0, "delay from release to header")
+            else:
+                case.command("RELEASE", len(case.macroblocks) * 16, offset, f"clear {offset} edges before the header")
+            case.command("WAIT_SAFETY", 1000, bit_safety)
+            if offset == 0:
+                case.command("WAIT_CYCLES", 100)
+                case.write(ERROR_STATUS, bit_safety, "write 1 to clear")
+            else:
+                case.command("CLEAR_PLANNED", 0, bit_safety)
+
+            # The bit stays clear through the result, and the result is
+            # checked and marked as the model says
+            case.wait_results(len(case.results))
+            case.command("CLEAR_OFFSET", len(case.results) - 1)
+            case.command("SAFETY", 0, retry, "the cleared bit stays clear")
+            case.read(ERROR_STATUS, retry)
+            case.read(counter, number + 1, note="counted once")
+            if double:
+                case.read(CORRECTED_COUNT, corrected)
+                case.read(STATUS, IDLE | RETRY)
+                case.write(COMMAND, FLUSH, "flush for the row retry")
+                case.poll(STATUS, IDLE | DISCARDING)
+                case.write(COMMAND, RESUME)
+                case.poll(STATUS, IDLE)
+                case.model.flush()
+                case.copies.clear()
+                case.command("SAFETY", 0, 0, "the flush clears the retry")
+                case.read(ERROR_STATUS, 0)
+        case.command("COVER", 0, sum(1 << offset for offset in CLEAR_OFFSETS), "every offset reached")
+
+    case.read(MACROBLOCK_COUNT, len(case.results))
+    case.read(MISMATCH_COUNT, 0)
+    case.read(POSITION, case.next_position())
+    case.end()
+    return case
+
+
+# Edges from the edge at which the core takes the INJECT strobe to the fall
+# of a one-cycle core reset, swept across the load of the injected word by
+# lane 0 of engine A. Each wait into search 2 holds the load's phase fixed
+# for its sweep. Both waits fall in compute cycles of strip 0, away from its
+# fills, and lie one AXI cycle apart, so they meet both phases of the two
+# loads in every four cycles. Single injections come first.
+RESET_OFFSETS = range(6)
+RESET_WAITS = (150, 152)
+RESET_BITS = {False: [5, 70, 133, 24, 100, 140, 0, 127, 64, 135, 143, 88],
+              True:  [5, 70, 130, 40, 100, 136, 10, 90, 131, 50, 120, 138]}
+
+
+def reset_inject():
+    points = [(double, wait, offset, RESET_BITS[double][number])
+              for double in (False, True)
+              for number, (wait, offset) in enumerate((w, k) for w in RESET_WAITS for k in RESET_OFFSETS)]
+    for double, _, _, bit in points:
+        assert ime.loaded_word(0, ime.inject_bits(bit, double))[2 if double else 1], bit
+    case = Case("reset_inject", 103, columns=3 * len(points) + 7)
+    case.start(60000)
+    case.model.write_geometry(0, 0)
+    case.model.flush()
+    case.write(ROW_GEOMETRY, 0, "rows of 256 macroblocks")
+    case.write(COMMAND, FLUSH, "flush loads the geometry")
+    case.poll(STATUS, IDLE | DISCARDING)
+    case.write(COMMAND, RESUME)
+    case.poll(STATUS, IDLE)
+    refill_start = mb_start = result_start = 0
+
+    for segment in range(len(points) + 1):
+        last = segment == len(points)
+        base = 3 * segment
+        if segment:
+            case.model.reset_core()
+            case.copies.clear()
+            refill_start = len(case.refill)
+            mb_start = len(case.macroblocks) * 16
+            result_start = len(case.results)
+
+        # Two searches checked, and a third that the next reset cuts short
+        for column in range(6 if last else 7):
+            case.dma(column, base + column)
+        case.macroblock("copy", base, vector=(7 * segment % 32 - 16, 11 * segment % 64 - 32))
+        case.macroblock(KINDS[segment % len(KINDS)], base + 1)
+        if not last:
+            case.macroblock("noisy", base + 2)
+        case.search()
+        case.search()
+
+        # Nothing is offered until the reset's outcome has been read
+        if segment:
+            case.command("REFILL_POINTER", refill_start, refill_start)
+            case.command("MB_POINTER", mb_start, mb_start)
+            case.command("RESULT_POINTER", result_start)
+            case.command("PULSE_OFF", 1)
+            case.command("WAIT_CYCLES", 30)
+            case.command("AXI_DONE")
+            case.read(ERROR_STATUS, 0, note="no error from a word loaded before the reset")
+            case.read(CORRECTED_COUNT, 0)
+            case.read(UNCORRECTABLE_COUNT, 0)
+            case.command("SAFETY", 0, 0)
+            case.read(STATUS, IDLE, note="no injection armed")
+            case.read(POSITION, 0)
+            case.write(ERROR_STATUS, 0xE)
+            case.write(COMMAND, CLEAR_COUNTERS)
+        case.refill_limit(len(case.refill))
+        case.command("MB_LIMIT", len(case.macroblocks) * 16)
+        case.wait_results(result_start + 2)
+        case.command("SAFETY", 0, 0, "two clean searches")
+        case.read(ERROR_STATUS, 0)
+        case.read(CORRECTED_COUNT, 0)
+        case.read(UNCORRECTABLE_COUNT, 0)
+        case.read(MACROBLOCK_COUNT, 2)
+        if last:
+            case.read(POSITION, case.next_position())
+            break
+
+        # Injection into the running search 2, then the reset
+        double, wait, offset, bit = points[segment]
+        case.command("WAIT_CYCLES", wait, 0, "search 2 running")
+        case.reset_write(INJECT, ARM | (DOUBLE if double else 0) | bit, OKAY, "taken before the reset")
+        case.command("PULSE_ON", offset, AFTER_STROBE | WITHDRAWN, f"one-cycle core reset {offset} edges after the strobe")
+
+    case.end()
+    return case
+
+
+RUNS = [workload, backpressure, ecc_single, ecc_double, rows, ring, reset_core, reset_axi, reset_short,
+        error_clear, reset_inject]
 
 
 def main():

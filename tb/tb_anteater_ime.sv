@@ -10,8 +10,8 @@ module tb_anteater_ime;
   // Sizes and script commands
   // ==========================================================================
 
-  localparam int REFILL_DEPTH  = 8192;
-  localparam int MB_DEPTH      = 1024;
+  localparam int REFILL_DEPTH  = 16384;
+  localparam int MB_DEPTH      = 2048;
   localparam int RESULT_DEPTH  = 1024;
   localparam int SCRIPT_DEPTH  = 1024;
   localparam int RESULT_SLOTS  = RESULT_DEPTH / 5;
@@ -59,6 +59,11 @@ module tb_anteater_ime;
   localparam logic [7:0] OP_RESET_READ     = 8'h24;
   localparam logic [7:0] OP_PULSE_ON       = 8'h25;
   localparam logic [7:0] OP_PULSE_OFF      = 8'h26;
+  localparam logic [7:0] OP_RELEASE        = 8'h27;
+  localparam logic [7:0] OP_WAIT_SAFETY    = 8'h28;
+  localparam logic [7:0] OP_CLEAR_PLANNED  = 8'h29;
+  localparam logic [7:0] OP_CLEAR_OFFSET   = 8'h2A;
+  localparam logic [7:0] OP_COVER          = 8'h2B;
 
   localparam logic [1:0] OKAY              = 2'b00;
 
@@ -75,6 +80,10 @@ module tb_anteater_ime;
   // Edge that first samples a reset change
   localparam logic [1:0] EDGE_SHARED       = 2'd1;
   localparam logic [1:0] EDGE_BETWEEN      = 2'd2;
+
+  // Clk edges from a write's handshake to the edge at which the core takes
+  // its strobe
+  localparam int         STROBE_EDGE       = 4;
 
   // ==========================================================================
   // Ports
@@ -258,6 +267,7 @@ module tb_anteater_ime;
 
   // Short core reset
   int unsigned  pulse_start     = 0;
+  int unsigned  pulse_edge      = 0;
   bit           core_was_reset  = 1'b0;
   bit           core_released   = 1'b0;
 
@@ -289,6 +299,7 @@ module tb_anteater_ime;
   bit           safety_in_reset          = 1'b0;
   logic [3:0]   safety_expected          = '0;
   int           safety_sources [4]       = '{0, 0, 0, 0};
+  int           safety_pending [4]       = '{0, 0, 0, 0};
   bit   [3:0]   safety_clearing          = '0;
   bit   [3:0]   safety_cleared           = '0;
   bit           safety_aw_held           = 1'b0;
@@ -304,6 +315,14 @@ module tb_anteater_ime;
   logic [7:0]   safety_read_address      = '0;
   bit           safety_read_after_flush  = 1'b0;
   logic [15:0]  safety_read_values       = '0;
+
+  // Clears of ERROR_STATUS placed against a result header
+  int unsigned  release_cycle            = 0;
+  int unsigned  header_delay             = 0;
+  int           clear_target             = 0;
+  int unsigned  planned_strobe           = 0;
+  int unsigned  clear_strobe             = 0;
+  bit   [31:0]  clear_offsets            = '0;
 
   // Stall patterns, xorshift
   logic [31:0]  pattern_refill     = 32'h1357_9BDF;
@@ -415,7 +434,9 @@ module tb_anteater_ime;
 
   // The shadow lets a bit rise only while an accepted injection may still
   // raise it, and fall only while a clear of it is in flight. In every other
-  // cycle each output must hold its shadow value.
+  // cycle each output must hold its shadow value. An error is reported once
+  // per loaded word, so a rise spends one injection, and the result that
+  // carries the injection's flag spends any that found the bit already high.
   wire [3:0] safety_seen = {safety_lockstep_mismatch, safety_ecc_uncorrectable,
                             safety_ecc_corrected, safety_row_retry};
 
@@ -437,6 +458,7 @@ module tb_anteater_ime;
 
   task automatic safety_source(input int index);
     safety_sources[index]++;
+    safety_pending[index]++;
     safety_cleared[index] = 1'b0;
   endtask
 
@@ -472,15 +494,16 @@ module tb_anteater_ime;
     for (int index = 0; index < 4; index++) begin
       if (safety_seen[index] === safety_expected[index])
         continue;
-      if (safety_seen[index] === 1'b1 && safety_sources[index] > 0 && !safety_in_reset)
+      if (safety_seen[index] === 1'b1 && safety_sources[index] > 0 && !safety_in_reset) begin
         safety_expected[index] = 1'b1;
-      else if (safety_seen[index] === 1'b0 && safety_clearing[index])
+        safety_sources[index]--;
+      end else if (safety_seen[index] === 1'b0 && safety_clearing[index])
         safety_expected[index] = 1'b0;
       else begin
         if (safety_seen[index] === 1'b1 && safety_in_reset)
           why = "high after the edge at which the core domain took the reset";
         else if (safety_seen[index] === 1'b1)
-          why = "rose with no injection in flight that raises it";
+          why = "rose with no injection in flight that has not yet raised it";
         else if (safety_seen[index] === 1'b0 && index == RETRY)
           why = "fell with no flush written";
         else if (safety_seen[index] === 1'b0)
@@ -594,6 +617,7 @@ module tb_anteater_ime;
       safety_in_reset    = 1'b1;
       safety_expected    = '0;
       safety_sources     = '{0, 0, 0, 0};
+      safety_pending     = '{0, 0, 0, 0};
       safety_clearing    = '0;
       safety_cleared     = '0;
       safety_flush_done  = 1'b0;
@@ -607,7 +631,8 @@ module tb_anteater_ime;
   // ==========================================================================
 
   // The error that flags a result has raised its status bit before the result
-  // leaves, unless a clear of that bit was written since the injection.
+  // leaves, unless a clear of that bit was written since the injection. Its
+  // report is then spent, so the result itself may not raise the bit again.
   task automatic check_header_flags(input logic [63:0] header);
     logic [3:0] flags;
     flags = {header[18], header[17], header[19], header[17] | header[18]};
@@ -616,8 +641,10 @@ module tb_anteater_ime;
         if (safety_seen[index] !== 1'b1 && !safety_cleared[index])
           report($sformatf("result %0d carries the error flags %b, but %s is %b as it leaves",
                            result_next, header[19:16], safety_name(index), safety_seen[index]));
-        if (safety_sources[index] > 0)
-          safety_sources[index]--;
+        if (safety_pending[index] > 0)
+          safety_pending[index]--;
+        if (safety_sources[index] > safety_pending[index])
+          safety_sources[index] = safety_pending[index];
       end
   endtask
 
@@ -1209,9 +1236,12 @@ module tb_anteater_ime;
         // valid high on every core input and the prepared AXI accesses
         // presented as it begins. The stream pointers are moved in between.
         // With b[2] the reset write is accepted first, and the edge is chosen
-        // from the shared edge one AXI cycle after its handshake.
+        // from the shared edge one AXI cycle after its handshake. With b[3]
+        // rst_n falls exactly a edges after the edge at which the core takes
+        // the reset write's strobe. With b[4] the core inputs are withdrawn
+        // instead.
         OP_PULSE_ON: begin
-          if (reset_write && b[2]) begin
+          if (reset_write && (b[2] || b[3])) begin
             start_write(reset_waddr, reset_wdata);
             waited = 0;
             while (!(aw_done && w_done) && waited < AXI_TIMEOUT) begin
@@ -1220,11 +1250,16 @@ module tb_anteater_ime;
             end
             if (!(aw_done && w_done))
               report($sformatf("write of %h to %h before the short core reset was not accepted", reset_wdata, reset_waddr));
-            repeat (2) tick();
+            if (b[3]) begin
+              pulse_edge = cycle + STROBE_EDGE + a;
+              while (cycle < pulse_edge)
+                tick();
+            end else
+              repeat (2) tick();
           end
           align_edge(b[1:0]);
           rst_n       = 1'b0;
-          core_force  = 1'b1;
+          core_force  = !b[4];
           pulse_start = cycle;
           start_prepared_write();
           start_prepared_read();
@@ -1235,7 +1270,7 @@ module tb_anteater_ime;
         OP_PULSE_OFF: begin
           while (cycle - pulse_start < a)
             tick();
-          if (!refill_valid || !mb_valid || !res_ready)
+          if (core_force && (!refill_valid || !mb_valid || !res_ready))
             report("short core reset ends without valid refill, macroblock and result ready");
           rst_n = 1'b1;
 
@@ -1260,6 +1295,78 @@ module tb_anteater_ime;
           axi_rst_n = 1'b1;
           tick();
           core_force = 1'b0;
+        end
+
+        // Macroblock stream released (a beats) for a search whose clear of
+        // ERROR_STATUS is to reach the core b edges before its result header.
+        // The clear's handshake must fall on a shared edge, so the release
+        // waits a cycle where needed. With b = 0 the search measures the delay
+        // from release to header.
+        OP_RELEASE: begin
+          if (a > mb_total)
+            report("macroblock limit beyond the stream");
+          clear_target = int'(b);
+          if (clear_target != 0) begin
+            if (header_delay == 0)
+              report("clear planned before the delay to the header was measured");
+            if (shared_edge != ((header_delay - b) % 2 == 0))
+              tick();
+            planned_strobe = cycle + header_delay - b;
+          end
+          mb_limit      = a;
+          release_cycle = cycle;
+        end
+
+        // Safety outputs awaited (b) for at most a cycles
+        OP_WAIT_SAFETY: begin
+          waited = 0;
+          while (safety_seen !== b[3:0] && waited < a) begin
+            tick();
+            waited++;
+          end
+          if (safety_seen !== b[3:0])
+            report($sformatf("safety outputs: waited for %b, seen %b", b[3:0], safety_seen));
+        end
+
+        // Write of b to ERROR_STATUS, presented so that its handshake falls
+        // STROBE_EDGE edges before the planned strobe
+        OP_CLEAR_PLANNED: begin
+          if (cycle + STROBE_EDGE + 1 > planned_strobe)
+            report($sformatf("clear planned for edge %0d, too late at edge %0d", planned_strobe, cycle));
+          while (cycle + STROBE_EDGE + 1 < planned_strobe)
+            tick();
+          start_write(ADDRESS_ERROR_STATUS, b);
+          waited = 0;
+          while (!(aw_done && w_done) && waited < AXI_TIMEOUT) begin
+            tick();
+            waited++;
+          end
+          clear_strobe = cycle + STROBE_EDGE;
+          wait_write(response);
+          if (response !== OKAY)
+            report($sformatf("write of %h to %h: response %b", b, ADDRESS_ERROR_STATUS, response));
+        end
+
+        // Edges from the clear's strobe to the header of result a, as the
+        // result port shows it
+        OP_CLEAR_OFFSET: begin
+          if (result_next <= a)
+            report("clear offset asked of a result not yet seen");
+          else if (clear_target == 0)
+            header_delay = result_first[a] - release_cycle;
+          else begin
+            count = result_first[a] - clear_strobe;
+            if (!finished)
+              $display("clear of ERROR_STATUS taken %0d edges before the header of result %0d", count, a);
+            if (count < 32)
+              clear_offsets[count] = 1'b1;
+          end
+        end
+
+        OP_COVER: begin
+          if ((clear_offsets & b) != b)
+            report($sformatf("clears taken n edges before a header for the n set in %b, expected %b", clear_offsets, b));
+          clear_offsets = '0;
         end
 
         OP_FIGURE_MB: begin
