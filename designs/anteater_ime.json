@@ -64,7 +64,9 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_short"
+      "+test=reset_short",
+      "+test=error_clear",
+      "+test=reset_inject"
     ]
   },
   "spec": "doc/spec.rst",

@@ -137,6 +137,9 @@ module anteater_ime
   logic [LANES-1:0]                      lane_ecc_uncorrectable_b;
   logic                                  ecc_search_id_a;
   logic                                  ecc_search_id_b;
+  logic [LANES-1:0]                      ecc_corrected_a;
+  logic [LANES-1:0]                      ecc_uncorrectable_a;
+  logic [LANES-1:0]                      ecc_uncorrectable_b;
 
   // Merge tags
   logic                                  tag_a_compute;
@@ -220,6 +223,23 @@ module anteater_ime
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
+
+  // ==========================================================================
+  // Lane error flags
+  // ==========================================================================
+
+  // The slices leave reset one cycle after the top's units. In that cycle a
+  // lane can still show a flag of a word loaded before its own reset, so the
+  // flags are dropped while this copy of the slices' reset register is low.
+  logic slice_reset_n;
+
+  always_ff @(posedge clk) begin
+    slice_reset_n <= reset_n;
+  end
+
+  assign ecc_corrected_a     = lane_ecc_corrected_a & {LANES{slice_reset_n}};
+  assign ecc_uncorrectable_a = lane_ecc_uncorrectable_a & {LANES{slice_reset_n}};
+  assign ecc_uncorrectable_b = lane_ecc_uncorrectable_b & {LANES{slice_reset_n}};
 
   // ==========================================================================
   // Port gating
@@ -678,10 +698,10 @@ module anteater_ime
     .best_key_b               (best_key_b),
     .done_b                   (done_b),
     .done_search_id_b         (done_search_id_b),
-    .lane_ecc_corrected_a     (lane_ecc_corrected_a),
-    .lane_ecc_uncorrectable_a (lane_ecc_uncorrectable_a),
+    .lane_ecc_corrected_a     (ecc_corrected_a),
+    .lane_ecc_uncorrectable_a (ecc_uncorrectable_a),
     .lane_ecc_search_id_a     (ecc_search_id_a),
-    .lane_ecc_uncorrectable_b (lane_ecc_uncorrectable_b),
+    .lane_ecc_uncorrectable_b (ecc_uncorrectable_b),
     .lane_ecc_search_id_b     (ecc_search_id_b),
     .inject_arm               (inject_arm),
     .inject_lockstep          (inject_lockstep),
@@ -788,10 +808,11 @@ module anteater_ime
     .inject_bit               (inject_bit),
     .inject_double            (inject_double),
     .inject_lockstep          (inject_lockstep),
-    .lane_ecc_corrected       (lane_ecc_corrected_a),
-    .lane_ecc_uncorrectable   (lane_ecc_uncorrectable_a),
+    .lane_ecc_corrected       (ecc_corrected_a),
+    .lane_ecc_uncorrectable   (ecc_uncorrectable_a),
+    .lane_ecc_uncorrectable_b (ecc_uncorrectable_b),
     .search_errors_valid      (checked_valid),
-    .search_errors            (search_errors),
+    .search_mismatch          (search_errors[2]),
     .error_status             (error_status),
     .corrected_count          (corrected_count),
     .uncorrectable_count      (uncorrectable_count),

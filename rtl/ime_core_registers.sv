@@ -36,8 +36,9 @@ module ime_core_registers
   // Error events
   input  logic [LANES-1:0]                          lane_ecc_corrected,
   input  logic [LANES-1:0]                          lane_ecc_uncorrectable,
+  input  logic [LANES-1:0]                          lane_ecc_uncorrectable_b,
   input  logic                                      search_errors_valid,
-  input  logic [2:0]                                search_errors,
+  input  logic                                      search_mismatch,
 
   // Error status and counters
   output logic [3:0]                                error_status,
@@ -101,24 +102,44 @@ module ime_core_registers
   // Lane flags registered on arrival
   logic [LANES-1:0]                                 corrected_event;
   logic [LANES-1:0]                                 uncorrectable_event;
+  logic [LANES-1:0]                                 uncorrectable_event_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      corrected_event     <= '0;
-      uncorrectable_event <= '0;
+      corrected_event       <= '0;
+      uncorrectable_event   <= '0;
+      uncorrectable_event_b <= '0;
     end else begin
-      corrected_event     <= lane_ecc_corrected;
-      uncorrectable_event <= lane_ecc_uncorrectable;
+      corrected_event       <= lane_ecc_corrected;
+      uncorrectable_event   <= lane_ecc_uncorrectable;
+      uncorrectable_event_b <= lane_ecc_uncorrectable_b;
     end
   end
 
+  // Engine A's flags delayed to engine B's load
+  logic [ENGINE_B_DELAY-1:0][LANES-1:0]             uncorrectable_event_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      uncorrectable_event_delay <= '0;
+    end else begin
+      uncorrectable_event_delay <= {uncorrectable_event_delay[ENGINE_B_DELAY-2:0], uncorrectable_event};
+    end
+  end
+
+  // Each error sets its status bit once, at the load of its word. Engine B
+  // loads the same word 2 cycles after engine A, so its flag adds only a word
+  // that engine A's lane found correctable or clean. The comparator's flags of
+  // the checked search are not used here, because they would report every
+  // error again when its result is formed.
   logic                                             corrected_seen;
   logic                                             uncorrectable_seen;
   logic                                             mismatch_seen;
 
-  assign corrected_seen     = (|corrected_event) | (search_errors_valid & search_errors[0]);
-  assign uncorrectable_seen = (|uncorrectable_event) | (search_errors_valid & search_errors[1]);
-  assign mismatch_seen      = search_errors_valid & search_errors[2];
+  assign corrected_seen     = |corrected_event;
+  assign uncorrectable_seen = (|uncorrectable_event)
+                            | (|(uncorrectable_event_b & ~uncorrectable_event_delay[ENGINE_B_DELAY-1]));
+  assign mismatch_seen      = search_errors_valid & search_mismatch;
 
   // ==========================================================================
   // Error status

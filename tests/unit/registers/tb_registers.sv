@@ -91,8 +91,9 @@ module tb_registers;
   logic        result_done            = 1'b0;
   logic [3:0]  lane_ecc_corrected     = '0;
   logic [3:0]  lane_ecc_uncorrectable = '0;
+  logic [3:0]  lane_ecc_uncorrectable_b = '0;
   logic        search_errors_valid    = 1'b0;
-  logic [2:0]  search_errors          = '0;
+  logic        search_mismatch        = 1'b0;
   logic        inject_armed_memory    = 1'b0;
 
   ime_axi_registers u_axi (
@@ -168,8 +169,9 @@ module tb_registers;
     .inject_lockstep          (inject_lockstep),
     .lane_ecc_corrected       (lane_ecc_corrected),
     .lane_ecc_uncorrectable   (lane_ecc_uncorrectable),
+    .lane_ecc_uncorrectable_b (lane_ecc_uncorrectable_b),
     .search_errors_valid      (search_errors_valid),
-    .search_errors            (search_errors),
+    .search_mismatch          (search_mismatch),
     .error_status             (error_status),
     .corrected_count          (corrected_count),
     .uncorrectable_count      (uncorrectable_count),
@@ -246,6 +248,11 @@ module tb_registers;
 
   // An event wins over a clear of its status bit in the same cycle
   int status_races = 0;
+  int uncorrectable_reports = 0;
+
+  always @(posedge clk) begin
+    if (reset_n && u_core.uncorrectable_seen) uncorrectable_reports++;
+  end
 
   always @(posedge clk) begin
     if (reset_n && u_core.error_clear[1] && u_core.corrected_seen) begin
@@ -592,11 +599,11 @@ module tb_registers;
     lane_ecc_corrected = 4'b0000;
     lane_ecc_uncorrectable = 4'b0000;
     search_errors_valid = 1'b1;
-    search_errors = 3'b100;
+    search_mismatch = 1'b1;
     result_done = 1'b1;
     core_cycles(1);
     search_errors_valid = 1'b0;
-    search_errors = 3'b000;
+    search_mismatch = 1'b0;
     core_cycles(1);
     result_done = 1'b0;
     status_retry = 1'b1;
@@ -632,6 +639,40 @@ module tb_registers;
     lane_ecc_corrected = 4'b0000;
     read_expect(ERROR_STATUS, 32'h2);
     expect_equal("status clears met by an event", status_races, 1);
+
+    // Engine B's flag adds only a word that engine A did not report
+    write_okay(ERROR_STATUS, 32'hF, TOGETHER);
+    write_okay(COMMAND, 32'h4, TOGETHER);
+    uncorrectable_reports = 0;
+    lane_ecc_uncorrectable = 4'b0010;
+    core_cycles(1);
+    lane_ecc_uncorrectable = 4'b0000;
+    core_cycles(1);
+    lane_ecc_uncorrectable_b = 4'b0010;
+    core_cycles(1);
+    lane_ecc_uncorrectable_b = 4'b0000;
+    core_cycles(4);
+    expect_equal("reports of a word both engines saw", uncorrectable_reports, 1);
+    lane_ecc_uncorrectable = 4'b0001;
+    core_cycles(1);
+    lane_ecc_uncorrectable = 4'b0000;
+    core_cycles(1);
+    lane_ecc_uncorrectable_b = 4'b1000;
+    core_cycles(1);
+    lane_ecc_uncorrectable_b = 4'b0000;
+    core_cycles(4);
+    expect_equal("reports of two words on different lanes", uncorrectable_reports, 3);
+    read_expect(UNCORRECTABLE_COUNT, 32'd2);
+    write_okay(ERROR_STATUS, 32'h4, TOGETHER);
+    read_expect(ERROR_STATUS, 32'h0);
+    lane_ecc_uncorrectable_b = 4'b0100;
+    core_cycles(1);
+    lane_ecc_uncorrectable_b = 4'b0000;
+    core_cycles(4);
+    expect_equal("reports of a word only engine B saw", uncorrectable_reports, 4);
+    read_expect(ERROR_STATUS, 32'h4);
+    read_expect(UNCORRECTABLE_COUNT, 32'd2);
+    write_okay(ERROR_STATUS, 32'h4, TOGETHER);
 
     // Saturation
     lane_ecc_corrected = 4'b1111;
