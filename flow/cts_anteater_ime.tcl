@@ -359,13 +359,15 @@ if {$chain_count == 0} {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Late clock for engine A's lane registers
+# Late clock behind chosen gates
 # ----------------------------------------------------------------------------
 # The far banks' read data reach engine A's lane registers last (u_slice_b0
 # to lane_word_a[65], -43.3 ps at sign-off in make signoff 4), while every
-# path out of those registers had 248 ps to spare. Their gate's output gets
-# delay cells until its registers' mean arrival at SS lies the set amount
-# after that of all registers.
+# path out of those registers had 248 ps to spare. The copies of the refill
+# entries' gates clocked their registers 80 to 87 ps before the mean, which
+# left the refill_data port paths short (make signoff 9 and 10). Each gate's
+# output gets delay cells until its registers' mean arrival at SS lies the
+# set amount after that of all registers.
 proc gate_registers {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -395,32 +397,39 @@ proc mean_arrival {pins} {
 }
 
 set block [ord::get_db_block]
-foreach {gate_name lateness} $late_gates {
-    set gate    [$block findInst $gate_name]
-    set output  [[$gate findITerm GCLK] getNet]
-    set delays  0
-    while {1} {
-        set pins [gate_registers $output]
-        set gap  [expr {[mean_clock_arrival clk SS] + $lateness - [mean_arrival $pins]}]
-        puts [format "cts: %d registers of %s, %.1f ps short of their target" [llength $pins] $gate_name $gap]
-        if {$gap <= $balance_tolerance} {
-            break
-        }
-        if {$delays >= $balance_limit} {
-            error [format "cts: the registers of %s are still %.1f ps early" $gate_name $gap]
-        }
-        set master [expr {$gap > $balance_step ? $balance_delay_cell : $balance_buffer}]
-        set loads  [$output getITerms]
-        set delay  [make_buffer $master ${gate_name}_late_$delays [$gate getLocation] $output]
-        set net    [[$delay findITerm Y] getNet]
-        foreach iterm $loads {
-            if {![$iterm isOutputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
+set instance_names [lmap inst [$block getInsts] {$inst getName}]
+foreach {gate_pattern lateness} $late_gates {
+    set gate_names [lsearch -all -inline -glob $instance_names $gate_pattern]
+    if {$gate_names eq ""} {
+        error "cts: no clock gate matches $gate_pattern"
+    }
+    foreach gate_name $gate_names {
+        set gate    [$block findInst $gate_name]
+        set output  [[$gate findITerm GCLK] getNet]
+        set delays  0
+        while {1} {
+            set pins [gate_registers $output]
+            set gap  [expr {[mean_clock_arrival clk SS] + $lateness - [mean_arrival $pins]}]
+            puts [format "cts: %d registers of %s, %.1f ps short of their target" [llength $pins] $gate_name $gap]
+            if {$gap <= $balance_tolerance} {
+                break
             }
+            if {$delays >= $balance_limit} {
+                error [format "cts: the registers of %s are still %.1f ps early" $gate_name $gap]
+            }
+            set master [expr {$gap > $balance_step ? $balance_delay_cell : $balance_buffer}]
+            set loads  [$output getITerms]
+            set delay  [make_buffer $master ${gate_name}_late_$delays [$gate getLocation] $output]
+            set net    [[$delay findITerm Y] getNet]
+            foreach iterm $loads {
+                if {![$iterm isOutputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            incr delays
+            estimate_parasitics -placement
         }
-        incr delays
-        estimate_parasitics -placement
     }
 }
 

@@ -29,8 +29,13 @@ set leaf_fanout_limit    20
 # (flow/cts_anteater_ime.tcl).
 set port_buffer_reach    20.0
 # Gates whose registers are clocked late on purpose, and by how much after the
-# registers' mean at SS (flow/cts_anteater_ime.tcl)
-set late_gates           {u_crossbar.u_port_gate.u_cell 30.0}
+# registers' mean at SS (flow/cts_anteater_ime.tcl). A pattern takes every
+# copy of a cloned gate.
+set late_gates           {
+    u_crossbar.u_port_gate.u_cell 30.0
+    u_refill.u_head_gate.u_cell*  0.0
+    u_refill.u_tail_gate.u_cell*  0.0
+}
 set balanced_clocks      {clk axi_clk}
 set balance_tolerance    10.0
 set balance_limit        40
