@@ -79,7 +79,9 @@ at a rising edge of ``clk``. The commit bit marks the last beat of a column.
    ==============  =====  =====  ==================================================
 
 A macroblock is 16 beats, rows 0 to 15 in order. The block counts beats, so
-every 16th beat ends a macroblock.
+every 16th beat ends a macroblock. With no search starting, the block accepts
+two whole macroblocks and two more beats, and then holds ``mb_ready`` low until
+a search has taken the first of them.
 
 1.4 Results
 -----------
@@ -102,9 +104,10 @@ while ``res_ready`` is high. ``res_valid`` and ``res_data`` are held while
 -------------
 
 The register interface is an AXI4-Lite slave with 32-bit data and 8-bit byte
-addresses. Protection bits are not used. ``wstrb`` is ignored, and every write
-writes the whole register. Addresses that are not listed read as zero and
-ignore writes, with an OKAY response.
+addresses. Protection bits are not used. Address bits 1 and 0 are ignored, so
+every byte address within a register's word selects that register. ``wstrb``
+is ignored, and every write writes the whole register. Addresses that are not
+listed read as zero and ignore writes.
 
 .. table:: AXI4-Lite ports
 
@@ -130,25 +133,28 @@ ignore writes, with an OKAY response.
    ``s_axi_rresp``       out    2      read response
    ====================  =====  =====  ===============================
 
-The slave accepts a write when both its address and its data are present, and
-returns one response for it. It accepts a new write only after the response
-of the previous one has been taken, and likewise for reads. Reads and writes
-are independent. A write and a read of the same register in the same cycle
-return the old value to the read.
+The slave accepts the address and the data of a write independently, carries
+out the write once both are in, and returns one response for it. It accepts a
+new write only after the response of the previous one has been taken, and
+likewise for reads. Reads and writes are independent. A write and a read of
+the same register in the same cycle return the old value to the read.
 
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the
 first ``axi_clk`` edge at which ``rst_n`` is sampled low until the first edge
 at which it is sampled high, so no command reaches core logic in reset. The
 AXI domain samples ``rst_n`` in a register first, because a direct path from
-``rst_n`` to an AXI output would leave only half an AXI cycle. The strobe of a
-write to ``COMMAND`` or ``INJECT`` reaches the core at the second ``axi_clk``
-edge after the write's handshake, the fourth ``clk`` edge. A write that was
+``rst_n`` to an AXI output would leave only half an AXI cycle. A write to
+``COMMAND`` with any of bits 2 to 0 set, to ``ERROR_STATUS`` with a bit to
+clear, or to ``INJECT`` with bit 31 set sends a strobe to the core. The strobe
+reaches the core at the second ``axi_clk`` edge after the later of the write's
+address and data handshakes, the fourth ``clk`` edge. A write that was
 accepted before the sample fell, and whose strobe reaches the core at an edge
 where the core's units are in reset, returns SLVERR. The core's units are reset
 by the top's reset register, one cycle behind ``rst_n``, so a reset of one
 cycle that ends just before the strobe still answers SLVERR, and one that
 begins in the strobe's own cycle answers OKAY and then clears the command's
-effect.
+effect. Only a write that sends a strobe can answer SLVERR. Reads and all other
+writes answer OKAY.
 
 1.6 Safety outputs
 ------------------
@@ -185,16 +191,19 @@ The register map is listed below. Offsets are byte addresses.
    0x14    ``ERROR_STATUS``          RW1C    bit 0 row retry (RO), 1 corrected,
                                              2 uncorrectable, 3 lockstep mismatch
    0x18    ``CORRECTED_COUNT``       RO      words corrected by engine A, 16 bits, saturating
-   0x1C    ``UNCORRECTABLE_COUNT``   RO      uncorrectable words seen by engine A, 16 bits
-   0x20    ``MISMATCH_COUNT``        RO      macroblocks whose engines disagreed, 16 bits
+   0x1C    ``UNCORRECTABLE_COUNT``   RO      uncorrectable words seen by engine A, 16 bits,
+                                             saturating
+   0x20    ``MISMATCH_COUNT``        RO      macroblocks whose engines disagreed, 16 bits,
+                                             saturating
    0x24    ``INJECT``                RW      fault injection (table below)
    0x28    ``MACROBLOCK_COUNT``      RO      results delivered since reset, 16 bits, wrapping,
                                              not cleared by clear counters
    0x2C    ``POSITION``              RO      bits 7:0 macroblock in row, 15:8 row, 20:16 ``c0``
    ======  ========================  ======  ===============================================
 
-``ROW_GEOMETRY`` resets to 120 macroblocks per row and first column 0. A value
-of 0 macroblocks per row is taken as 256.
+Bits outside the listed fields read as zero and ignore writes, and
+``COMMAND`` reads as zero. ``ROW_GEOMETRY`` resets to 120 macroblocks per row
+and first column 0. A value of 0 macroblocks per row is taken as 256.
 
 The ``STATUS`` bits are listed below.
 
@@ -220,6 +229,7 @@ injection, and the bit reads back as ``inject_armed``.
    ======  ===============  ===============================================================
    7:0     ``bit``          bit of the 144-bit stored word to invert (0 to 143)
    8       ``double``       also invert bit ``bit + 1`` (mod 144), an uncorrectable error
+                            when both bits lie in one code word
    9       ``lockstep``     invert bit 0 of engine B's 16x16 cost of the next result instead
    31      ``arm``          arm one injection
    ======  ===============  ===============================================================
@@ -230,9 +240,11 @@ seen by lane 0 of engine A and lane 0 of engine B. A corrected error is counted
 once, from engine A. A lockstep injection changes engine B's result of the
 next search to complete, which the comparator then reports.
 
-A command or an injection written in the AXI domain acts in the core domain
-exactly once, in the core cycle that ends on a shared clock edge. A write of
-``COMMAND`` with more than one bit set carries out each.
+A command, an error clear or an injection written in the AXI domain acts in
+the core domain exactly once, in the core cycle that ends on a shared clock
+edge. A write of ``COMMAND`` with more than one bit set carries out each. With
+flush and resume together, the resume acts first, so the block discards beats
+after the flush until the next resume.
 
 3. Result format
 ================
@@ -281,23 +293,29 @@ Each macroblock result has five 64-bit beats. Every shape field is 32 bits.
 
 .. table:: Outcome of competing requests
 
-   ==========================================  ==================================================
-   Case                                        Outcome
-   ==========================================  ==================================================
-   refill write and search read on one bank    the read wins, the write waits for a free cycle
-   refill write into a committed column        held in the refill buffer until the commit clears
-   two refill beats to one address             written in arrival order, the later one stands
-   flush while a search runs or a result is    carried out once idle, ``flush_pending`` set
-   held
-   refill or macroblock beat after a flush     accepted and discarded until resume
-   AXI write and read of one register          read returns the old value
-   write of ``INJECT`` while armed             replaces the armed injection
-   memory injection and no search              stays armed until the next search load
-   ``res_ready`` low                           results held, at most 2 searches' results
-                                               queued, then no new search starts
-   ``COMMAND`` clear counters and an event     the clear wins in that cycle
-   in the same cycle
-   ==========================================  ==================================================
+   =======================================================  ==================================================
+   Case                                                     Outcome
+   =======================================================  ==================================================
+   refill write and search read on one bank                 the read wins, the write waits for a free cycle
+   refill write into a committed column                     held in the refill buffer until the commit clears
+   two refill beats to one address                          written in arrival order, the later one stands
+   flush while a search runs or a result is held            carried out once idle, ``flush_pending`` set
+   refill or macroblock beat after a flush                  accepted and discarded until resume
+   resume while a flush waits                               no effect, beats are discarded after the flush
+                                                            until the next resume
+   AXI write and read of one register                       read returns the old value
+   write of ``INJECT`` while armed                          with bit 31 set, replaces the armed injection.
+                                                            With bit 31 clear, the injection stays armed as
+                                                            it was, and the fields read back as written
+   memory injection and no search                           stays armed until the next search load
+   ``res_ready`` low                                        results held, at most 2 searches' results queued,
+                                                            then no new search starts
+   event and clear of an ``ERROR_STATUS`` bit in one cycle  the event wins, and the bit stays set
+   ``COMMAND`` clear counters and an event in one cycle     the clear wins, and the event is not counted. A
+                                                            counter steps at the edge at which its event sets
+                                                            its ``ERROR_STATUS`` bit, so the cycle of an event
+                                                            is seen at the safety outputs
+   =======================================================  ==================================================
 
 5. Slice ports
 ==============
