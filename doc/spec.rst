@@ -311,7 +311,8 @@ never sees a partial or overwritten column.
 
 A search starts only when every one of its five columns is committed, its
 macroblock is loaded into both engines, the result queue has room for its
-result, search is enabled, and no row retry is pending.
+result, search is enabled, no flush is pending, the block is not discarding
+beats after a flush, and no row retry is pending.
 
 4.3 Commit clearing
 -------------------
@@ -327,12 +328,14 @@ stay valid.
 
 Software writes the number of macroblocks per row and the first column of the
 next row into holding registers ahead of time. The sequencer loads both values
-for the next row when the last search of the current row starts, so the next
-row's values must be written before that start and after the start of the
-row's first search. A flush also loads both values, so software writes the
-retried row's values before it requests the flush, and the following row's
-values after the flush has completed. ``POSITION`` shows the macroblock, row
-and first column of the next search to start.
+for the next row when the last search of the current row starts, and loads
+them at a core reset and at a flush. The next row's values must therefore be
+written after the current row's values were loaded (at the previous row's last
+start, a reset or a flush) and before the current row's last search starts.
+For a row retry, software writes the retried row's values before it requests
+the flush, and the following row's values after the flush has completed.
+``POSITION`` shows the macroblock, row and first column of the next search to
+start.
 
 4.5 Row retry
 -------------
@@ -350,8 +353,9 @@ The flush empties the refill buffer and the current buffer, clears every
 commit and the retry, and loads the row geometry. After the flush the block
 accepts and discards refill and macroblock beats until software writes the
 resume bit, so that beats already on their way from the previous row cannot
-enter the retried row. Software sets resume once both senders have stopped
-and restarted from the retried row's first beat.
+enter the retried row. Software writes resume once both senders have
+stopped, and restarts them from the retried row's first beat after the resume
+write's response. A flush leaves an armed injection armed.
 
 5. Clocks, resets and modes
 ===========================
@@ -388,12 +392,17 @@ and ``axi_rst_n`` the AXI domain. Each can be asserted alone.
                        it is released. The AXI ready outputs are
                        also low from the first ``axi_clk`` edge that samples
                        it low, so no command is accepted for logic in reset,
-                       and a command accepted just before that edge is
-                       answered with SLVERR. The active row geometry takes the
-                       holding registers' values.
+                       and a write with a core strobe (Interface
+                       Specification, section 1.5) accepted just before that
+                       edge is answered with SLVERR. The active row geometry
+                       takes the holding registers' values.
    ``axi_rst_n``       AXI handshakes, holding registers and control return
                        to their reset values. Every AXI ready and valid output
-                       is low while it is asserted. The core keeps running.
+                       is low while it is asserted. A write whose strobe has
+                       not reached the core by the first edge that samples
+                       the reset low is dropped. An armed injection stays
+                       armed with its fields, which ``INJECT`` then reads as
+                       zero. The core keeps running.
    ==================  ======================================================
 
 SRAM contents survive a reset, but commits do not. Reset is part of every
