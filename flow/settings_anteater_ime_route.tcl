@@ -30,11 +30,17 @@ set leaf_fanout_limit    20
 set port_buffer_reach    20.0
 # Gates whose registers are clocked late on purpose, and by how much after the
 # registers' mean at SS (flow/cts_anteater_ime.tcl). A pattern takes every
-# copy of a cloned gate.
+# copy of a cloned gate. The registers are read with the SDC's late derate
+# and the mean without it, which counts about 31 ps, and the later steps of
+# the tree moved the refill entries' registers about 20 ps earlier again:
+# their copies, read +33 to +68 ps here, clocked them up to 18 ps before the
+# mean at the end of the stage, 88 ps behind the port budgets' late
+# reference (refill_data[23], make signoff 11's first tree). At 60 they end
+# about 10 ps after the mean, within the port registers' 30 ps of it.
 set late_gates           {
     u_crossbar.u_port_gate.u_cell 30.0
-    u_refill.u_head_gate.u_cell*  0.0
-    u_refill.u_tail_gate.u_cell*  0.0
+    u_refill.u_head_gate.u_cell*  60.0
+    u_refill.u_tail_gate.u_cell*  60.0
 }
 set balanced_clocks      {clk axi_clk}
 set balance_tolerance    10.0
