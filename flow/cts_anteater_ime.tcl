@@ -600,4 +600,13 @@ read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_clock_uncertainty -hold $slice_hold_uncertainty [get_pins u_slice_*/clk]
+
+# ----------------------------------------------------------------------------
+# Setup margin at the refill entries
+# ----------------------------------------------------------------------------
+set refill_pins [get_pins $refill_entry_clock_pins]
+if {[llength $refill_pins] != $refill_entry_registers} {
+    error "refill entries: [llength $refill_pins] clock pins, expected $refill_entry_registers"
+}
+set_clock_uncertainty -setup $refill_setup_uncertainty $refill_pins
 estimate_parasitics -placement

@@ -62,6 +62,19 @@ set hold_margin            10.0
 # uncertainty (the SDC's 8 ps and 10 more), because at every register it
 # called for 7,873 hold buffers on the scan hops of the top (make signoff 4).
 set slice_hold_uncertainty 18.0
+# The refill_data port wires cross the spine, where detailed routing cost
+# them 55 ps against global route in make signoff 10 (10 ps in make signoff
+# 9), so that the tree's and global route's margins did not reach sign-off.
+# The refill entry registers keep 30 ps more setup uncertainty than the
+# SDC's 27 ps through both stages' repairs.
+set refill_setup_uncertainty 57.0
+set refill_entry_clock_pins {
+    refill_code[*]$_DFF_P_/CLK
+    refill_bank*$_DFF_P_/CLK
+    u_refill.head_commit$_DFF_P_/CLK
+    u_refill.tail_entry[*]$_DFF_P_/CLK
+}
+set refill_entry_registers 280
 # The slices' own clock tree: its buffer, and the longest wire between two of
 # them on the trunk from the port.
 set block_tree_buffer    BUFx12_ASAP7_75t_L
