@@ -311,6 +311,8 @@ Each macroblock result has five 64-bit beats. Every shape field is 32 bits.
    write of ``INJECT`` while armed                          with bit 31 set, replaces the armed injection.
                                                             With bit 31 clear, the injection stays armed as
                                                             it was, and the fields read back as written
+   write of ``INJECT`` in the cycle its injection acts      the armed injection acts, and the new one stays
+                                                            armed
    memory injection and no search                           stays armed until the next search load
    ``res_ready`` low                                        results held, at most 2 searches' results queued,
                                                             then no new search starts
