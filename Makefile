@@ -320,8 +320,8 @@ clean-%:
 # Every test runs even when an earlier one fails, and the target fails if any
 # did. CI runs all but the top's smoke test, the longest, because CI's
 # function job already simulates the whole top in sign-off's bench.
-unit_tests    := merge queue refill registers ecc slice top
-unit_tests_ci := merge queue refill registers ecc slice
+unit_tests    := merge queue refill registers ecc slice flags top
+unit_tests_ci := merge queue refill registers ecc slice flags
 
 unit_folder_merge     := merge
 unit_folder_queue     := merge
@@ -329,6 +329,7 @@ unit_folder_refill    := refill
 unit_folder_registers := registers
 unit_folder_ecc       := slice
 unit_folder_slice     := slice
+unit_folder_flags     := top
 unit_folder_top       := top
 
 run_unit_tests = failed=""; \

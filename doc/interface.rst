@@ -174,8 +174,9 @@ Each output is a register in the core domain and equals the bit of the same
 name in ``ERROR_STATUS``. A corrected or uncorrectable word sets its bit once,
 two ``clk`` edges after engine A's lane flags it, at the edge at which its
 counter steps. A word that only engine B finds uncorrectable sets bit 2 two
-cycles later and is not counted. The result of the search marks its errors
-in the header (section 3) and sets no bit again.
+``clk`` edges after engine B's lane flags it, and is not counted. Engine B's
+corrected flags set no bit. The result of the search marks its errors in the
+header (section 3) and sets no bit again.
 
 2. Registers
 ============

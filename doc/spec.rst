@@ -410,7 +410,10 @@ clock-gate enable, so no gated register escapes it, and the clock gates are
 clocked ahead of the registers behind them. The top's core-domain units
 therefore take ``rst_n`` through a reset register and enter and leave reset one
 cycle after the port. Each slice registers the top's reset register's output
-again, so it follows the top's units one cycle later. The AXI registers sample
+again, so it follows the top's units one cycle later. In that cycle a lane can
+still show the error flags of a word loaded before its own reset, so the top
+drops every lane flag while its copy of the slices' reset register is low, and
+no error of a word loaded before a reset is reported. The AXI registers sample
 the port itself. Each ready and valid output is gated
 at the port by its reset, because a synchronous reset would otherwise leave it
 high in the first cycle of reset. ``refill_ready``, ``mb_ready`` and
@@ -524,7 +527,9 @@ The signals between the top units are listed below. All are synchronous to
    ``retry_event``              comparator, sequencer           a result raised a retry
    ``search_errors``            comparator, core registers      per result: corrected, uncorrectable,
                                                                 mismatch
-   ``lane_ecc_*``               slices A, core registers        per-word error flags of engine A
+   ``lane_ecc_*``               slices, comparator, core        per-word error flags: corrected and
+                                registers                       uncorrectable of engine A, uncorrectable
+                                                                of engine B
    ===========================  ==============================  ==========================================
 
 6.4 Flow control
