@@ -129,4 +129,11 @@ typical-only timing view are estimates.
    anteater_ime route 11    ac314fb  route      -15.5   -42.5   +3.8     n/a       0        n/a            make_signoff_10.rst
    ime_slice signoff 10     ac314fb  GDS        +5.6    0       +7.2     n/a       0        13,242 core    make_signoff_10.rst
    anteater_ime signoff 10  ac314fb  GDS        -14.1   -34.9   +3.8     n/a       not run  139,153 core   make_signoff_10.rst
+   anteater_ime place 11    95055dd  placement  +2.6    0       n/a      n/a       n/a      114,527 cells  make_signoff_11.rst
+   anteater_ime cts 14      ff976bc  CTS        +12.0   0       +5.2     n/a       n/a      n/a            make_signoff_11.rst
+   anteater_ime cts 15      6a0ed57  CTS        n/a     n/a     n/a      n/a       n/a      n/a            make_signoff_11.rst
+   anteater_ime cts 16      0d9a8b8  CTS        +11.1   0       +8.8     n/a       n/a      115,021 cells  make_signoff_11.rst
+   anteater_ime grt 18      0d9a8b8  GRT        +9.9    0       +10.1    0         n/a      115,282 cells  make_signoff_11.rst
+   anteater_ime route 12    0d9a8b8  route      n/a     n/a     n/a      n/a       n/a      n/a            make_signoff_11.rst
+   mutants 4                41d1a15  RTL        n/a     n/a     n/a      n/a       n/a      n/a            mutants_4.rst
    =======================  =======  =========  ======  ======  =======  ========  =======  =============  ============================
