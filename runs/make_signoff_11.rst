@@ -32,9 +32,9 @@ Changes
    60 ps after the mean          clock 87 ps before the port budgets'
                                  reference register
    30 ps more setup              the second tree attempt moved the clock but    ``0d9a8b8``
-   uncertainty on the 280 refill the repair left a BUFx2 driving 25.3 fF on
-   entry registers at the tree   ``refill_data[52]`` (+12.3 ps at the tree)
-   and global route
+   uncertainty on the 280        the repair left a BUFx2 driving 25.3 fF on
+   refill entry registers at     ``refill_data[52]`` (+12.3 ps at the tree)
+   the tree and global route
    ============================  =============================================  ==========================================
 
 Slice
