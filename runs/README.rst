@@ -136,4 +136,12 @@ typical-only timing view are estimates.
    anteater_ime grt 18      0d9a8b8  GRT        +9.9    0       +10.1    0         n/a      115,282 cells  make_signoff_11.rst
    anteater_ime route 12    0d9a8b8  route      n/a     n/a     n/a      n/a       n/a      n/a            make_signoff_11.rst
    mutants 4                41d1a15  RTL        n/a     n/a     n/a      n/a       n/a      n/a            mutants_4.rst
+   ime_slice route 7        41d1a15  route      -27.3   n/a     +1.5     n/a       0        n/a            make_signoff_12.rst
+   ime_slice signoff 11     41d1a15  GDS        +7.4    0       +8.0     n/a       0        13,242 core    make_signoff_12.rst
+   anteater_ime place 12    41d1a15  placement  +2.6    0       n/a      n/a       n/a      114,527 cells  make_signoff_12.rst
+   anteater_ime cts 17      41d1a15  CTS        +11.1   0       +8.8     n/a       n/a      115,021 cells  make_signoff_12.rst
+   anteater_ime grt 19      41d1a15  GRT        +9.9    0       +10.1    0         n/a      115,282 cells  make_signoff_12.rst
+   anteater_ime route 13    41d1a15  route      -7.3    -7.4    -3.5     n/a       0        n/a            make_signoff_12.rst
+   anteater_ime signoff 11  41d1a15  GDS        -9.9    -12.7   -3.5     n/a       0        139,153 core   make_signoff_12.rst
+   anteater_ime eco 6       41d1a15  ECO        -23.0   -47.5   +4.9     n/a       0        n/a            make_signoff_12.rst
    =======================  =======  =========  ======  ======  =======  ========  =======  =============  ============================
