@@ -145,14 +145,13 @@ build/%/5_route.odb: build/%/route.stamp
 # The slice repairs and routes every wire again (eco.tcl), and then swaps
 # threshold voltages. Swaps are chosen in one run (eco_swap.tcl) and made on
 # the routed database in a second (eco_apply.tcl), because the repair's
-# incremental route deletes the wires of the nets it touches. The top swaps
-# too, and then repairs with slew buffers, delay cells and sizing
-# (eco_hold.tcl), which a detailed route in a session of its own routes. That
-# route works through every region of the die as a first route does, so it
-# costs another route (35 minutes at 8 threads in run anteater_ime eco 6),
-# but the swaps alone left hold -3.5 ps at FF on make signoff 12's top.
-# TOP_ECO_ROUTE= (empty) leaves it out.
-TOP_ECO_ROUTE ?= 1
+# incremental route deletes the wires of the nets it touches. The top, whose
+# route takes 3 to 5 hours, only swaps: its repair with slew buffers, delay
+# cells and sizing (eco_hold.tcl) is routed by a detailed route in a session
+# of its own, which works through every region of the die as a first route
+# does (18,251 violations at 40% of its first pass on make signoff 5's top,
+# run anteater_ime eco 5), so it costs another full route. It runs with
+# TOP_ECO_ROUTE=1.
 eco_runs_ime_slice    := flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl
 eco_runs_anteater_ime := flow/eco_swap.tcl flow/eco_apply.tcl \
     $(if $(TOP_ECO_ROUTE),flow/eco_hold.tcl flow/eco_route.sh)

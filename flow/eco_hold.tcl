@@ -133,7 +133,7 @@ report_worst_slack -min
 # here; every net on a cell whose master or connections changed is routed
 # again with the rest. Buffer removal is left out: it would undo the slew
 # repair above.
-repair_timing -setup -setup_margin $eco_route_setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 report_worst_slack -max
 report_worst_slack -min
 

@@ -5,12 +5,6 @@
 set eco_setup_margin  5.0
 set eco_hold_margin   5.0
 
-# The setup repair ahead of the ECO route (eco_hold.tcl) times untouched nets
-# on the first route's SPEF, and the ECO route then draws every wire again:
-# refill_valid into refill_ready_register read +5.3 ps before it and -23.0 ps
-# after it (run anteater_ime eco 6). The repair keeps this much slack.
-set eco_route_setup_margin  30.0
-
 set eco_clock_slew        55.0
 set eco_delay_cell        HB3xp67_ASAP7_75t_L
 set eco_delay_setup_room  100.0
