@@ -94,15 +94,30 @@ end, about 35 minutes at 8 threads). Hold was met, but setup got worse::
     slew, cap, fanout misses              4
 
 The worst path is the same ``refill_valid`` path with the same cells: its
-wire into the AND3x4 was drawn again and costs 13.5 ps more. The repair ahead
-of the ECO route timed that net on the first route's wires, and its margin of
-5 ps did not cover the new route. ``ab2f02a`` gives that repair 30 ps of
-margin and makes the ECO route part of the default flow.
+wire into the AND3x4 costs 13.5 ps more than after the first route.
 
-Not done
---------
+Top ECO route, second attempt (run anteater_ime eco 7)
+------------------------------------------------------
 
-The second ECO route (30 ps of setup margin ahead of it, run anteater_ime
-eco 7) was running when this record was written. Read latency, scan shift,
-flat timing, the hand-off views and the pin table were not run on this
-build.
+The same stage with 30 ps of setup margin for the repair ahead of the route
+(``ab2f02a``): 18 delay cells and 210 cells added or resized, setup
++30.05 ps and hold +5.02 ps before the route, which left 4,585 violations in
+its first pass and 0 at the end. The final report read::
+
+    setup WNS SS                      -23.4 ps
+    setup TNS SS                      -47.2 ps
+    hold WNS SS                         8.4 ps
+    hold WNS FF                         5.0 ps
+    slew, cap, fanout misses              4
+
+The ``refill_valid`` path kept every cell and missed by the same amount.
+After the incremental global route the repair times every net on the global
+route's estimate, not on the SPEF of the first route, so it saw the long net
+into the AND3x4 at far less than the 110 ps that its detailed route costs,
+and left it alone. The margin was taken out again (``b9f9555``), and the
+flow's default stays the threshold swaps alone, whose layout run
+anteater_ime signoff 11 judged. No sign-off run was made on either ECO
+layout. Both need a fix ahead of routing: the three ``refill_valid``
+registers are clocked 70 ps early and need the refill entry registers'
+extra uncertainty at the tree and global route, and the net needs a buffer
+near the AND3x4.
