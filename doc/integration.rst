@@ -19,10 +19,10 @@ section 9 of the Design Specification.
 
 The block is not signed off. The open items are listed in section 8, and
 every figure below names the run that gave it. The runs are those of make
-signoff 4, whose sign-off runs are ``ime_slice signoff 4`` and
-``anteater_ime signoff 3``, both on commit ``30dbb76``. Where a figure comes
-from the rerun of a sign-off run on the rewritten pending list of that build,
-it is marked rerun.
+signoff 12, whose sign-off runs are ``ime_slice signoff 11`` and
+``anteater_ime signoff 11``. Figures read from the routed databases of that
+build, and those of the project's own checks on it, are marked make signoff
+12.
 
 The outline is given below.
 
@@ -31,13 +31,13 @@ The outline is given below.
    ===========================  =======================  =================================
    Item                         Value                    Run
    ===========================  =======================  =================================
-   die                          432.000 x 324.000 um     anteater_ime signoff 3
-   die area                     139,968 um2              anteater_ime signoff 3
-   core, inset on every side    0.540 um                 anteater_ime signoff 3
-   aspect ratio                 4:3                      own checks 4
-   signal routing layers        M1 to M7                 own checks 4
-   supply layers                M8, M9                   anteater_ime signoff 3
-   slice die                    103.248 x 128.790 um     ime_slice signoff 4
+   die                          432.000 x 324.000 um     make signoff 12
+   die area                     139,968 um2              make signoff 12
+   core, inset on every side    0.540 um                 make signoff 12
+   aspect ratio                 4:3                      make signoff 12
+   signal routing layers        M1 to M7                 anteater_ime signoff 11
+   supply layers                M8, M9                   make signoff 12
+   slice die                    103.680 x 129.330 um     ime_slice signoff 11
    ===========================  =======================  =================================
 
 2. Pin map
@@ -48,7 +48,7 @@ The outline is given below.
 
 Signal pins lie on the south and west edges only. The north and east edges
 carry none. The table below gives each edge's pins as read from the routed
-database of make signoff 4.
+database of make signoff 12.
 
 .. table:: Pins by edge
 
@@ -56,7 +56,7 @@ database of make signoff 4.
    Edge       Pins   Layers      Span                   Ports
    =========  =====  ==========  =====================  ==========================================
    south      339    M3, M5, M7  x 210.285 to 221.776   ``rst_n``, ``refill_*``, ``mb_*``, ``res_*``
-   west       186    M4, M6      y 130.432 to 193.632   ``clk``, ``axi_clk``, ``axi_rst_n``,
+   west       186    M4, M6      y 130.960 to 193.068   ``clk``, ``axi_clk``, ``axi_rst_n``,
                                                         ``s_axi_*``, ``safety_*``, ``scan_*``
    north      0
    east       0
@@ -80,21 +80,21 @@ which fails if the routed order differs from the file.
 -------------
 
 The west pins are placed by the pin placer on M4 and M6 within the band. The
-groups below give their spans from the routed database of make signoff 4.
+groups below give their spans from the routed database of make signoff 12.
 
 .. table:: West pins
 
    ============================  =====  ======  =====================
    Ports                         Pins   Layers  y span, um
    ============================  =====  ======  =====================
-   ``scan_in``                   40     M4, M6  130.432 to 193.632
-   ``scan_out``                  40     M4, M6  132.352 to 193.536
-   ``s_axi_*``                   98     M4, M6  156.160 to 191.808
-   ``safety_*``                  4      M6      181.760 to 183.296
-   ``axi_rst_n``                 1      M4      183.360
-   ``axi_clk``                   1      M4      186.048
-   ``scan_en``                   1      M4      188.640
-   ``clk``                       1      M4      188.736
+   ``scan_in``                   40     M4, M6  130.960 to 193.068
+   ``scan_out``                  40     M4, M6  132.880 to 193.040
+   ``s_axi_*``                   98     M4, M6  155.920 to 192.012
+   ``safety_*``                  4      M4      176.172 to 177.996
+   ``axi_rst_n``                 1      M4      184.236
+   ``axi_clk``                   1      M4      185.004
+   ``scan_en``                   1      M4      188.652
+   ``clk``                       1      M4      188.748
    ============================  =====  ======  =====================
 
 3. Clocks and resets
@@ -126,15 +126,15 @@ The clocks of both modes are listed below.
 Every clock is given an uncertainty of 27 ps for setup and 8 ps for hold.
 
 Every register is clocked on the rising edge. The duty cycle is timed as 50%,
-and the narrowest pulse-width slack is 243.9 ps at SS (anteater_ime signoff 3,
-rerun).
+and the narrowest pulse-width slack is 309.5 ps at SS (anteater_ime signoff
+11).
 
 3.2 Clock insertion
 -------------------
 
 Each clock is buffered from its port inside the block, and no clock leaves it.
 The mean arrival of each clock at the top's own registers is given below at
-each corner (anteater_ime signoff 3, rerun). The slices' registers are fed by
+each corner (anteater_ime signoff 11). The slices' registers are fed by
 a tree of their own, whose latencies are given in section 9.3 of the
 Anteater-IME Design Specification.
 
@@ -143,12 +143,12 @@ Anteater-IME Design Specification.
    ===========  ========  ========  ========
    Clock        SS, ps    TT, ps    FF, ps
    ===========  ========  ========  ========
-   ``clk``      491.0     369.7     302.1
-   ``axi_clk``  645.9     457.1     353.0
+   ``clk``      650.4     483.1     388.8
+   ``axi_clk``  617.2     437.4     338.2
    ===========  ========  ========  ========
 
-The registers behind the ports lie within 34.1 ps of the mean for ``clk`` and
-3.7 ps for ``axi_clk`` at SS.
+The registers behind the ports lie within 31.9 ps of the mean for ``clk`` and
+4.8 ps for ``axi_clk`` at SS.
 
 3.3 Port timing
 ---------------
@@ -196,7 +196,7 @@ The block has 40 chains, with ``scan_en``, ``scan_in[39:0]`` and
 ``scan_out[39:0]`` on the west edge. The shift mode holds ``scan_en`` high,
 which opens every clock gate. The numbering of the chains is that of the
 Anteater-IME Interface Specification, section 1.1. The chains and their
-lengths are listed below, from the scan reports of make signoff 4.
+lengths are listed below, from the scan reports of make signoff 12.
 
 .. table:: Scan chains
 
@@ -205,12 +205,12 @@ lengths are listed below, from the scan reports of make signoff 4.
    ========  ===========  ===========  ==============================
    0 to 31   ``clk``      976 or 973   the slices, 4 chains each
    32        ``axi_clk``  92           the top's AXI domain
-   33 to 38  ``clk``      1,425        the top
-   39        ``clk``      1,422        the top
+   33 to 38  ``clk``      1,427        the top
+   39        ``clk``      1,423        the top
    ========  ===========  ===========  ==============================
 
 Each slice's chains hold 976, 976, 976 and 973 flip-flops. A shift through
-every chain of both levels passed in ``make scan`` (own checks 4).
+every chain of both levels passed in ``make scan`` (make signoff 12).
 
 5. Power
 ========
@@ -219,7 +219,8 @@ every chain of both levels passed in ``make scan`` (own checks 4).
 --------
 
 The block has one supply, VDD and VSS, at 0.70 V at TT and 0.63 V at SS. The
-grid of each level is given below.
+grid of each level is given below, as read from the routed databases of make
+signoff 12.
 
 .. table:: Power grid
 
@@ -228,10 +229,12 @@ grid of each level is given below.
    =======  ======  ==============================================  ========  ========
    slice    M1, M2  rails                                           0.018     0.54
    slice    M5      straps, the slice's supply pins                 0.12      2.976
-   top      M1, M2  rails in the band                               0.018     0.54
-   top      M5      straps in the band                              0.12      5.4
-   top      M8      straps, joined to the band's and the slices'    1.6       10.0
-                    M5 straps by via stacks
+   top      M1, M2  rails in the band and the spine                 0.018     0.54
+   top      M5      straps in the band and the spine                0.12      5.4
+   top      M8      straps in VSS and VDD pairs 2.0 um apart, at a  1.6       9.68
+                    pitch that puts a pair around each slice row's
+                    centre line, joined to the band's and the
+                    slices' M5 straps by via stacks
    top      M9      straps, the block's supply pins                 1.6       10.0
    =======  ======  ==============================================  ========  ========
 
@@ -251,14 +254,16 @@ power of the slice's own run. The current is at 0.70 V.
    ================================  ========  ==========  ==================================
    Level                             Power mW  Current mA  Run
    ================================  ========  ==========  ==================================
-   ``ime_slice``, each copy          26.3      37.6        ime_slice signoff 4
-   ``anteater_ime``, own cells       25.2      36.0        anteater_ime signoff 3
-   ``anteater_ime`` with 8 slices    235.6     336.6       anteater_ime signoff 3, rerun
+   ``ime_slice``, each copy          26.1      37.3        ime_slice signoff 11
+   ``anteater_ime``, own cells       26.5      37.8        anteater_ime signoff 11
+   ``anteater_ime`` with 8 slices    235.3     336.2       anteater_ime signoff 11
    ================================  ========  ==========  ==================================
 
-These figures are estimates: the SRAMs' power is taken as 3.0 mW for each
-``fakeram_256x128`` and 1.0 mW for each ``fakeram7_256x32``, and the activity
-comes from a simulation without cell delays, so glitch power is left out.
+These figures are estimates. Each SRAM counts with the power of its
+typical-only Liberty view under the workload (3.2 mW a macro in ime_slice
+signoff 11), plus 3.0 mW for each ``fakeram_256x128`` and 1.0 mW for each
+``fakeram7_256x32``. The activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 5.3 IR drop
 -----------
@@ -273,15 +278,16 @@ and package must be budgeted outside the 2%. The results are given below.
    ================  =====  ================  ================  =============================
    Level             Limit  VDD               VSS               Run
    ================  =====  ================  ================  =============================
-   ``ime_slice``     0.5%   0.24% (1.68 mV)   0.38% (2.65 mV)   ime_slice signoff 4, rerun
-   ``anteater_ime``  1.5%   1.63% (11.4 mV)   1.72% (12.0 mV)   anteater_ime signoff 3, rerun
-   sum               2.0%   1.87%             2.10%
+   ``ime_slice``     0.5%   0.25% (1.73 mV)   0.38% (2.65 mV)   ime_slice signoff 11
+   ``anteater_ime``  1.5%   0.96% (6.75 mV)   1.04% (7.31 mV)   anteater_ime signoff 11
+   sum               2.0%   1.21%             1.42%
    ================  =====  ================  ================  =============================
 
-The top's worst points lie over the slices (``u_slice_a2`` on VDD and
-``u_slice_b0`` on VSS), and the slice's at its SRAM clock buffers. The sum
-adds the worst drop of each level, which bounds the drop at a cell inside a
-slice. On VSS it exceeds the 2% limit.
+The top's worst points lie over ``u_slice_b0`` on both rails, and the
+slice's at its SRAM clock buffers. The sum adds the worst drop of each level,
+which bounds the drop at a cell inside a slice. Both sums lie within the 2%
+limit. These figures are estimates, because they rest on the power of section
+5.2.
 
 6. Hand-off files
 =================
@@ -333,8 +339,9 @@ The figures below rest on estimated models, and must be read as estimates.
    ================================  ============================================
    slack through the SRAMs           the SRAMs have only a typical timing view,
                                      which is read at SS, TT and FF
-   power and current                 SRAM power of 3.0 and 1.0 mW a macro, and
-                                     activity without glitches
+   power and current                 SRAM power from the typical-only view plus
+                                     3.0 and 1.0 mW a macro, and activity
+                                     without glitches
    IR drop                           the power above
    top timing through the slices     the slices' timing models (their Liberty
                                      views), not their netlists
@@ -343,34 +350,33 @@ The figures below rest on estimated models, and must be read as estimates.
 8. Known limits
 ===============
 
-The block is not signed off. The items below were open after make signoff 4
-and its reruns.
+The block is not signed off. ``ime_slice signoff 11`` ended in SIGNOFF PASS.
+``anteater_ime signoff 11`` ended open on its slack alone, with the misses
+below on the pending list, and none of its other checks failed. Flat timing,
+which is also on the pending list, failed on the same paths and on the slice
+port budgets.
 
 .. table:: Open items
 
    ==========================  ==================================================  ============================
    Item                        Figure                                              Run
    ==========================  ==================================================  ============================
-   top setup                   -43.3 ps at SS, 31 endpoints, from                  anteater_ime signoff 3
-                               ``u_slice_b0/bank_rdata`` to ``lane_word_a``
-   top hold                    -10.4 ps at FF, 35 endpoints, from ``scan_in[9]``   anteater_ime signoff 3
-                               into ``u_slice_a2``
-   top clock slew              16 clock pins over 60 ps at TT, worst 159.2 ps      anteater_ime signoff 3
-   top data slew               36 pins over 320 ps at SS, worst 518.0 ps           anteater_ime signoff 3
-   slice data slew             22 pins over 320 ps at FF, worst 339.7 ps           ime_slice signoff 4
-   top IR drop                 1.63% VDD, 1.72% VSS against 1.5%, and 2.10% on     anteater_ime signoff 3, rerun
-                               VSS with the slice's own drop against 2%
-   flat timing                 setup -152.3 ps at SS from ``rst_n``, hold          own checks 4
-                               -20.1 ps at FF into the slices
-   slice utilization           54.8% against 54%                                   own checks 4
-   levels                      the top stays open while the slice's own run is     anteater_ime signoff 3, rerun
-                               open
+   top setup                   -9.9 ps at SS on 2 endpoints, from                  anteater_ime signoff 11
+                               ``refill_valid`` into ``refill_ready_register``
+                               and ``u_refill.tail_valid``
+   top hold                    -3.5 ps at FF on 2 endpoints, into                  anteater_ime signoff 11
+                               ``u_sequencer.active_macroblocks[7]`` and
+                               ``inject_armed_lockstep``, and -1.6 ps at SS
+                               from ``u_slice_b0/lane_sum[60]`` into
+                               ``u_merge_b.capture_sum[60]``, in both modes
+   flat timing                 setup -9.9 ps at SS from ``refill_valid``, hold     make signoff 12
+                               -4.1 ps at SS into ``u_merge_b.capture_sum[60]``
+                               and -3.5 ps at FF into
+                               ``u_sequencer.active_macroblocks[7]``
+   slice port budgets          1,831 of 36,384 flat port figures outside the       make signoff 12
+                               slice's budgets, worst ``bank_rdata`` at SS,
+                               675.2 ps against 533.3 ps
    ==========================  ==================================================  ============================
-
-The flat run refers the input budgets to the mean ``clk`` arrival over every
-register, the slices' included (631.6 ps at SS), where the top's own run
-refers them to its own registers (491.0 ps). The port budgets of section 3.3
-follow the top's run.
 
 The GDS holds no SRAM layout, because the SRAM views are abstracts only. The
 SRAM layouts must be merged at the chip level.

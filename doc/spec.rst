@@ -564,7 +564,7 @@ the pipeline.
 ---------
 
 The slice is placed in four orientations, so its own frame is used here. All
-702 slice ports lie on the north edge, which faces the band, on M5. Both
+700 slice ports lie on the north edge, which faces the band, on M5. Both
 SRAMs stand upright along the west edge, stacked from the south edge, with
 their pin edges turned east towards the lane (orientation MY). The lane fills
 the rest of the core, and its port registers lie along the north edge. The
@@ -618,8 +618,8 @@ between the rows holds all of the top's logic.
    spine and centre gap, drawn          11.9 um       limit 12 um
    gap between slices of one engine     2.0 um        limit 12 um
    south-edge signals                   338           refill 142, mb 130, res 66
-   spine tracks on M3, M5 and M7        762           330 + 247 + 185 in 11.88 um
-   slice ports facing the band          8 x 702
+   spine tracks on M3, M5 and M7        764           330 + 248 + 186 in 11.88 um
+   slice ports facing the band          8 x 700
    ===================================  ============  ======================================
 
 The south-edge pins and ``rst_n`` lie in the spine in the order of the pin
@@ -684,10 +684,11 @@ top's own 40,000 cells would otherwise pass the limit alone.
 9. As-built floorplan and clocking
 ==================================
 
-The figures of this section are those of make signoff 4. The floorplan comes
+The figures of this section are those of make signoff 12. The floorplan comes
 from flow/floorplan_anteater_ime.tcl, its floorplan report and the routed
 top database, and the clock arrivals from the sign-off runs ``anteater_ime
-signoff 3`` and ``ime_slice signoff 4`` (their reruns on the same build).
+signoff 11`` and ``ime_slice signoff 11``, from run clock arrival 2 and from
+the flat timing of make signoff 12.
 
 9.1 Outline
 -----------
@@ -695,30 +696,31 @@ signoff 3`` and ``ime_slice signoff 4`` (their reruns on the same build).
 The outline is four units wide and three high. The unit is the larger of a
 quarter of the row width and a third of the height of two slice rows and the
 band, rounded up to a multiple of 0.54 um, which keeps both sides on the site
-and track grids. The height then wins, so the band takes the height left by
-the rounding and the east and west margins take the width. The derivation and
-the measured outline are given below.
+and track grids. The row width sets the unit, 0.012 um ahead of the height.
+The rounding leaves 0.26 um of height to the band and 0.30 um of width to the
+east and west margins. The derivation and the measured outline are given
+below.
 
 .. table:: Top outline, as built
 
    ===============================  ==========================  ====================================
    Item                             Value, um                   Derivation
    ===============================  ==========================  ====================================
-   slice die                        103.248 x 128.790           slice abstract
-   row width                        429.972                     4 x 103.248 + 2 x 2.0 + 11.9 + 2 x
+   slice die                        103.680 x 129.330           slice abstract
+   row width                        431.700                     4 x 103.680 + 2 x 2.0 + 11.9 + 2 x
                                                                 0.54
-   two rows and the band            322.660                     2 x 128.790 + 64.0 + 2 x 0.54
-   unit                             108.000                     322.660 / 3 = 107.553, rounded up
+   two rows and the band            323.740                     2 x 129.330 + 64.0 + 2 x 0.54
+   unit                             108.000                     431.700 / 4 = 107.925, rounded up
    die                              432.000 x 324.000           4 and 3 units, 139,968 um2
    core                             430.920 x 322.920           0.54 um inside the die
-   band                             65.340, y 129.330 to        324.0 - 2 x 128.790 - 2 x 0.54
-                                    194.670
+   band                             64.260, y 129.870 to        324.0 - 2 x 129.330 - 2 x 0.54
+                                    194.130
    spine, both rows                 11.880, x 210.096 to        between ``u_slice_a1`` and
                                     221.976                     ``u_slice_b1``, ``u_slice_a3`` and
                                                                 ``u_slice_b3``
    gap between slices of an engine  2.016                       routed database
-   west margin                      1.584                       die edge to ``u_slice_a0``
-   east margin                      1.512                       ``u_slice_b0`` to die edge
+   west margin                      0.720                       die edge to ``u_slice_a0``
+   east margin                      0.648                       ``u_slice_b0`` to die edge
    ===============================  ==========================  ====================================
 
 The slices are placed on the M5 track grid, which moves them by less than
@@ -736,14 +738,14 @@ left corner on the die.
    ==============  ======  =====  ===========  ==================  ==========
    Instance        Engine  Row    Orientation  x, y um             Pins face
    ==============  ======  =====  ===========  ==================  ==========
-   ``u_slice_a0``  A       north  MX           1.584, 194.670      south
-   ``u_slice_a1``  A       north  MX           106.848, 194.670    south
-   ``u_slice_b1``  B       north  R180         221.976, 194.670    south
-   ``u_slice_b0``  B       north  R180         327.240, 194.670    south
-   ``u_slice_a2``  A       south  R0           1.584, 0.540        north
-   ``u_slice_a3``  A       south  R0           106.848, 0.540      north
+   ``u_slice_a0``  A       north  MX           0.720, 194.130      south
+   ``u_slice_a1``  A       north  MX           106.416, 194.130    south
+   ``u_slice_b1``  B       north  R180         221.976, 194.130    south
+   ``u_slice_b0``  B       north  R180         327.672, 194.130    south
+   ``u_slice_a2``  A       south  R0           0.720, 0.540        north
+   ``u_slice_a3``  A       south  R0           106.416, 0.540      north
    ``u_slice_b3``  B       south  MY           221.976, 0.540      north
-   ``u_slice_b2``  B       south  MY           327.240, 0.540      north
+   ``u_slice_b2``  B       south  MY           327.672, 0.540      north
    ==============  ======  =====  ===========  ==================  ==========
 
 Engine A's slices end at x = 210.096 um and engine B's begin at
@@ -755,41 +757,47 @@ between them.
 
 ``clk`` feeds two trees from its port: one to the top's own registers, and
 one to the eight slice clock pins, which is a trunk of repeaters, a buffer for
-each half of the die and one for each slice. Each slice then has its own tree. ``axi_clk`` feeds the
-92 registers of the AXI domain. The arrivals at the registers, in the
-functional mode, are given below. The top's figures are from sign-off's
-timing logs, and the slice pins' from run clock arrival 1, which read
-sign-off's database, SPEF and functional SDC of the same run and gave the same
-mean arrivals at the top's registers (491.0 and 645.9 ps at SS).
+each half of the die and one for each slice. Each slice then has its own tree.
+``axi_clk`` feeds the 92 registers of the AXI domain. The arrivals at the
+registers, in the functional mode, are given below. The figures of the
+registers are from sign-off's timing logs, and those of the slice pins from
+run clock arrival 2, which read sign-off's database, SPEF and functional SDC
+of the same run and gave the same mean arrivals at the top's registers (650.4
+and 617.2 ps at SS).
 
 .. table:: Clock arrival, as built
 
    ==============================  ======  ========  =======  ========  =======
    Endpoints                       Corner  Earliest  Mean ps  Latest    Spread
    ==============================  ======  ========  =======  ========  =======
-   top registers on ``clk``,       SS      456.9     491.0    518.8     61.9
-   9,972                           TT      343.8     369.7    396.3     52.5
-                                   FF      281.5     302.1    333.1     51.6
-   top registers on ``axi_clk``,   SS      643.3     645.9    649.6     6.3
-   92                              TT      454.6     457.1    460.4     5.8
-                                   FF      350.4     353.0    356.1     5.6
-   slice ``clk`` pins, 8           SS      378.3     390.4    397.8     19.5
-                                   TT      293.2     304.8    312.0     18.8
-                                   FF      244.1     254.9    261.5     17.4
-   slice registers from the        SS      264.1     297.5    342.0     77.9
-   slice's ``clk`` pin, 3,901      TT      189.0     215.7    256.0     67.0
-                                   FF      146.5     170.4    208.3     61.8
+   top registers on ``clk``,       SS      605.5     650.4    682.3     76.8
+   9,985                           TT      445.2     483.1    509.0     63.7
+                                   FF      354.8     388.8    411.5     56.7
+   top registers on ``axi_clk``,   SS      614.2     617.2    622.0     7.8
+   92                              TT      434.7     437.4    441.1     6.4
+                                   FF      335.5     338.2    341.2     5.7
+   slice ``clk`` pins, 8           SS      381.5     399.1    416.7     35.2
+                                   TT      295.8     312.0    328.0     32.2
+                                   FF      246.3     261.3    276.0     29.7
+   slice registers from the        SS      264.7     288.6    317.8     53.1
+   slice's ``clk`` pin, 3,901      TT      190.0     208.9    231.6     41.6
+                                   FF      147.9     164.2    183.5     35.6
    ==============================  ======  ========  =======  ========  =======
 
-At SS the registers on port paths lie within 34.1 ps of the mean for ``clk``
-and 3.7 ps for ``axi_clk`` in the top, and within 24.2 ps in the slice. The
-worst clock-pin slew at TT is 159.2 ps in the top, on the gated tree of the
-refill unit, and 48.7 ps in the slice.
+At SS the registers on port paths lie within 31.9 ps of the mean for ``clk``
+and 4.8 ps for ``axi_clk`` in the top, and within 26.6 ps in the slice. The
+worst clock-pin slew at TT is 39.7 ps in the top, at ``done_search_id_b``,
+and 42.2 ps in the slice.
 
-On the routed design the slices' registers arrive about 197 ps after the mean
-of the top's ``clk`` registers at SS (390.4 + 297.5 against 491.0 ps), and
-``axi_clk`` arrives 154.9 ps after them. Both offsets are timed by sign-off,
-which sees the slices through their timing models. Paths from the slices into
-the top lose the first offset at setup, and the top's worst setup path is one
-of them. The flat run measures a
-mean ``clk`` arrival of 631.6 ps over all registers (run own checks 4).
+Added to the slice's own mean of 288.6 ps, the pin arrivals put the slices'
+registers about 37 ps after the mean of the top's ``clk`` registers at SS
+(399.1 + 288.6 against 650.4 ps). Sign-off sees the slices through their
+timing models, which are made from the slice's own run. The flat timing of
+make signoff 12 times the slices' netlists in place and measures a mean of
+629.1 ps at SS over their 31,224 registers, 21.4 ps before the top's mean,
+with engine B's slices about 29 ps ahead of engine A's. Note that the slice's
+own run drives its ``clk`` pin from a ``BUFx2``, where in place each pin is
+driven by a ``BUFx12``. The top's ``axi_clk`` registers arrive 33.2 ps before
+the mean of its ``clk`` registers. The top's worst setup path at SS does not
+cross the slice boundary: it runs from ``refill_valid`` into
+``refill_ready_register`` (-9.9 ps).

@@ -144,4 +144,5 @@ typical-only timing view are estimates.
    anteater_ime route 13    41d1a15  route      -7.3    -7.4    -3.5     n/a       0        n/a            make_signoff_12.rst
    anteater_ime signoff 11  41d1a15  GDS        -9.9    -12.7   -3.5     n/a       0        139,153 core   make_signoff_12.rst
    anteater_ime eco 6       41d1a15  ECO        -23.0   -47.5   +4.9     n/a       0        n/a            make_signoff_12.rst
+   clock arrival 2          41d1a15  GDS        n/a     n/a     n/a      n/a       n/a      n/a            clock_arrival_2.rst
    =======================  =======  =========  ======  ======  =======  ========  =======  =============  ============================
