@@ -369,11 +369,11 @@ port budgets.
                                ``inject_armed_lockstep``, and -1.6 ps at SS
                                from ``u_slice_b0/lane_sum[60]`` into
                                ``u_merge_b.capture_sum[60]``, in both modes
-   flat timing                 setup -9.9 ps at SS from ``refill_valid``, hold     make signoff 12
+   flat timing                 setup -9.9 ps at SS from ``refill_valid``, hold     flat timing 6
                                -4.1 ps at SS into ``u_merge_b.capture_sum[60]``
                                and -3.5 ps at FF into
                                ``u_sequencer.active_macroblocks[7]``
-   slice port budgets          1,831 of 36,384 flat port figures outside the       make signoff 12
+   slice port budgets          1,831 of 36,384 flat port figures outside the       flat timing 6
                                slice's budgets, worst ``bank_rdata`` at SS,
                                675.2 ps against 533.3 ps
    ==========================  ==================================================  ============================

@@ -667,19 +667,20 @@ budgets.
 
 The slice's grid runs on M1 and M2 rails and ends in M5 straps, which are its
 power pins. The top carries its grid on M8 and M9 and connects down to the
-slices' M5 straps and its own rails. The supply is fed at modelled bump points
-on M9.
+slices' M5 straps and its own rails. The static analysis feeds each net at
+every one of its M9 straps as an ideal supply.
 
 The static IR-drop limit of 2% per rail is shared out as 0.5% inside a slice
-and 1.5% in the top, because the drops of the two levels add. SRAM power is
-taken as 3.0 mW for each ``fakeram_256x128`` and 1.0 mW for each
-``fakeram7_256x32``. These are estimates.
+and 1.5% in the top, because the drops of the two levels add. Each SRAM
+counts with the power of its typical-only timing view under the workload, plus
+3.0 mW for each ``fakeram_256x128`` and 1.0 mW for each ``fakeram7_256x32``.
+These are estimates.
 
 The top's analysis must load its grid with the slices' current as well as its
 own. Each slice's total power, SRAM estimates included, is taken from the
 routed slice under the sustained workload and applied to all eight slice
 instances. The top's analysis fails if that figure is missing, because the
-top's own 40,000 cells would otherwise pass the limit alone.
+top's own cells would otherwise pass the limit alone.
 
 9. As-built floorplan and clocking
 ==================================
@@ -688,7 +689,7 @@ The figures of this section are those of make signoff 12. The floorplan comes
 from flow/floorplan_anteater_ime.tcl, its floorplan report and the routed
 top database, and the clock arrivals from the sign-off runs ``anteater_ime
 signoff 11`` and ``ime_slice signoff 11``, from run clock arrival 2 and from
-the flat timing of make signoff 12.
+run flat timing 6.
 
 9.1 Outline
 -----------
@@ -792,8 +793,8 @@ and 42.2 ps in the slice.
 Added to the slice's own mean of 288.6 ps, the pin arrivals put the slices'
 registers about 37 ps after the mean of the top's ``clk`` registers at SS
 (399.1 + 288.6 against 650.4 ps). Sign-off sees the slices through their
-timing models, which are made from the slice's own run. The flat timing of
-make signoff 12 times the slices' netlists in place and measures a mean of
+timing models, which are made from the slice's own run. Run flat timing 6
+times the slices' netlists in place and measures a mean of
 629.1 ps at SS over their 31,224 registers, 21.4 ps before the top's mean,
 with engine B's slices about 29 ps ahead of engine A's. Note that the slice's
 own run drives its ``clk`` pin from a ``BUFx2``, where in place each pin is
