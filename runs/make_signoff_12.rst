@@ -121,3 +121,42 @@ layout. Both need a fix ahead of routing: the three ``refill_valid``
 registers are clocked 70 ps early and need the refill entry registers'
 extra uncertainty at the tree and global route, and the net needs a buffer
 near the AND3x4.
+
+Own checks
+----------
+
+All on the layout that run anteater_ime signoff 11 judged, with the slice
+of run ime_slice signoff 11:
+
+.. table:: Own checks of make signoff 12
+
+   =================================  ================================================
+   Check                              Outcome
+   =================================  ================================================
+   ``make check-final-ime_slice``     ``CHECK PASS``, 4 chains, longest 976
+   ``make check-final-anteater_ime``  ``CHECK PASS``, longest chain 1,427
+   ``make read-latency``              ``PASS``, 5 cycles to engine A and 7 to engine
+                                      B from every bank
+   ``make fourstate``                 ``FOURSTATE PASS``
+   ``make scan``                      ``SCAN PASS`` at both levels
+   ``make unit``                      eight of eight pass
+   ``make pin-table``                 ``PASS``, 339 south pins in order
+   ``make handoff``                   ``READBACK PASS``
+   ``make flat-timing``               ``FLAT FAIL`` and ``SLICE BUDGETS FAIL`` (run
+                                      flat timing 6, below)
+   =================================  ================================================
+
+Flat timing 6 read, in ps::
+
+    func SS   setup -9.9 (the top's refill_valid path), hold -4.1
+    func FF   setup +110.7, hold -3.5
+    shift SS  setup +1,629.2, hold -4.1
+    func SS   top into slices: setup +5.1, hold +84.5
+    func SS   slices into top: setup +22.9, hold -4.1
+
+The hold miss at SS is ``u_slice_b0/lane_sum[60]`` into
+``u_merge_b.capture_sum[60]``, which sign-off reads at -1.6 ps through the
+slice's timing view, and the miss at FF is the top's own. The slice port
+check finds 1,831 of 36,384 figures outside the specification's budgets of
+60% of the period (worst ``bank_rdata[93]`` at 675.2 ps against 533.3 ps),
+because the slices have not been built to budgets derived from flat timing.

@@ -22,8 +22,7 @@ mutants, equivalence, gate simulation, IR drop and constraint checks pass.
 
 ![anteater_ime routed](runs/anteater_ime_routed.png)
 
-The slice's picture is of make signoff 12, the top's of make signoff 10.
-Both are the final reports' pictures (`flow/report_final.tcl`), scaled by
+Both pictures are of make signoff 12, the the final reports' pictures (`flow/report_final.tcl`), scaled by
 `flow/shrink_picture.py`.
 
 ## Targets and results
@@ -39,8 +38,8 @@ are power and IR drop.
 | Core clock, top | 888.9 ps | setup -9.9 ps at SS, 2 endpoints, `refill_valid` to `refill_ready_register` and `u_refill.tail_valid` | anteater_ime signoff 11 |
 | Hold, top | no negative slack | -3.5 ps at FF (2 endpoints), -1.6 ps at SS (1) | anteater_ime signoff 11 |
 | Sustained cycles per macroblock | at most 570 | 544 | bench `test=workload`, both sign-off runs |
-| Read latency, every bank | same, at most 8 | 5 from every bank to engine A, synthesized and routed netlists | make signoff 10 |
-| Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | make signoff 10 |
+| Read latency, every bank | same, at most 8 | 5 from every bank to engine A, synthesized and routed netlists | make signoff 12 |
+| Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | make signoff 12 |
 | Slice cells | planned 24,000, bar 72,000 | 35,733 at synthesis, 42,878 routed (taps included) | ime_slice signoff 11 |
 | Top cells, own | planned 16,000, bar 48,000 | 40,100 at synthesis, 54,760 routed (taps included) | anteater_ime signoff 11 |
 | Slice utilization | 54% (routed) | 53.8% | ime_slice signoff 11 |
@@ -56,7 +55,8 @@ are power and IR drop.
 | Slews | Liberty's limits | met at both levels | ime_slice signoff 11, anteater_ime signoff 11 |
 | Line and branch coverage | 90% | slice 100% and 100%, top 100% and 98.6% | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 of 30 and 15 of 20; top 28 of 30 and 17 of 20 | sign-off `mutants`; runs/mutants_1.rst to runs/mutants_4.rst |
-| Scan shift, every chain | passes | slice 4 chains, flat top 40 chains | make signoff 9 |
+| Scan shift, every chain | passes | slice 4 chains, flat top 40 chains | make signoff 12 |
+| Flat timing, top with eight slices | setup and hold met | setup -9.9 ps at SS (the top's `refill_valid` path), hold -4.1 ps at SS (`u_slice_b0/lane_sum[60]` into the top), -3.5 ps at FF; top into slices +5.1 ps | flat timing 6, make signoff 12 |
 
 ## Status
 
@@ -83,7 +83,12 @@ Closed in this state:
   on its own and given 30 ps more setup uncertainty at the tree and global
   route (`ff976bc`, `6a0ed57`, `0d9a8b8`).
 - Own checks on make signoff 12's layout: both routed floorplan checks
-  (`CHECK PASS`) and four-state (`FOURSTATE PASS`).
+  (`CHECK PASS`), read latency (5 and 7 cycles from every bank), four-state,
+  scan shift through every chain of both levels, the south pin table and the
+  hand-off views (`READBACK PASS`).
+- As-built figures: section 9 of the Design Specification and the
+  integration notes give make signoff 12's floorplan, pins, clock arrivals
+  (run clock arrival 2), power, IR drop and open items.
 - Unit tests: eight, with `make unit-flags`, which catches the top mutant
   that sign-off's bench cannot reach (runs/mutants_4.rst).
 - Specification, interface specification, integration notes and review
@@ -100,14 +105,17 @@ Open:
   `inject_armed_lockstep`, and -1.6 ps at SS into
   `u_merge_b.capture_sum[60]`. An ECO route (run anteater_ime eco 6) met
   hold but left setup -23.0 ps in the flow, because the route drew the
-  `refill_valid` net again; a second one with 30 ps of setup margin ahead
-  of the route (`ab2f02a`) is being run.
-- Read latency, scan shift, flat timing, the hand-off views and the pin
-  table were not run on make signoff 12; the figures above name the build
-  they come from.
-- The as-built figures of the Design Specification (section 9) and of the
-  integration notes are those of make signoff 4 and are not yet those of
-  make signoff 12.
+  `refill_valid` net again. A second one with 30 ps of setup margin ahead
+  of the route (run anteater_ime eco 7) ended the same (-23.4 ps), since its
+  repair times that net on the global route's estimate. The fix lies ahead
+  of routing: the extra setup uncertainty of the refill entry registers for
+  the three `refill_valid` registers, and a buffer near the AND3x4 on their
+  long input net. Neither ECO layout was signed off, and the flow's default
+  repair stays the threshold swaps (`b9f9555`).
+- Flat timing 6 fails on the paths above (hold -4.1 ps at SS into
+  `u_merge_b.capture_sum[60]` flat, -1.6 ps in sign-off) and on the slice
+  port budgets: 1,831 of 36,384 figures lie outside the specification's
+  budgets of 60% of the period.
 - Slice budgets: derived from flat timing 5 with a margin of 10 ps
   (runs/flat_timing_5_budgets.rst), not yet in the slice's SDC, and the
   slice not built against them.
