@@ -22,8 +22,8 @@ mutants, equivalence, gate simulation, IR drop and constraint checks pass.
 
 ![anteater_ime routed](runs/anteater_ime_routed.png)
 
-Both pictures are of make signoff 12, the the final reports' pictures (`flow/report_final.tcl`), scaled by
-`flow/shrink_picture.py`.
+Both pictures are of make signoff 12, drawn by the final reports
+(`flow/report_final.tcl`) and scaled by `flow/shrink_picture.py`.
 
 ## Targets and results
 
