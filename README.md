@@ -94,8 +94,8 @@ Closed in this state:
 - Specification, interface specification, integration notes and review
   table (`doc/`). RTL freeze at commit `035657a` (runs/rtl_freeze.rst);
   changes since then name their reason in the commit.
-- CI: `.ci/run` passed on a clean clone of commit `7d22f28` in 621 s, with an
-  empty HOME.
+- CI: `.ci/run` passed on a clean clone of commit `a03d6ce` in 605 s, with
+  an empty environment and a HOME that does not exist.
 
 Open:
 - Top slack (run anteater_ime signoff 11): setup -9.9 ps at SS from
