@@ -145,18 +145,14 @@ build/%/5_route.odb: build/%/route.stamp
 # The slice repairs and routes every wire again (eco.tcl), and then swaps
 # threshold voltages. Swaps are chosen in one run (eco_swap.tcl) and made on
 # the routed database in a second (eco_apply.tcl), because the repair's
-# incremental route deletes the wires of the nets it touches. The top, whose
-# route takes 3 to 5 hours, only swaps: its repair with slew buffers, delay
-# cells and sizing (eco_hold.tcl) is routed by a detailed route in a session
-# of its own, which works through every region of the die as a first route
-# does (18,251 violations at 40% of its first pass on make signoff 5's top,
-# run anteater_ime eco 5), so it costs another full route. It runs with
-# TOP_ECO_ROUTE=1.
+# incremental route deletes the wires of the nets it touches. The top swaps
+# first, then sets delay cells on its hold paths (eco_hold.tcl), and a
+# detailed route in sessions of its own connects them (eco_route.sh), with
+# the route's thread count.
 eco_runs_ime_slice    := flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl
-eco_runs_anteater_ime := flow/eco_swap.tcl flow/eco_apply.tcl \
-    $(if $(TOP_ECO_ROUTE),flow/eco_hold.tcl flow/eco_route.sh)
+eco_runs_anteater_ime := flow/eco_swap.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/eco_route.sh
 eco_inputs_ime_slice    :=
-eco_inputs_anteater_ime := $(if $(TOP_ECO_ROUTE),flow/eco_route.tcl)
+eco_inputs_anteater_ime := flow/eco_route.tcl
 
 # The repair reads the routed slice's views: on the global-route views the
 # top's swaps left 22.9 ps of setup at sign-off where they saw 6.0 (run
@@ -167,7 +163,7 @@ build/%/eco.stamp: build/%/5_route.odb $$(eco_runs_$$*) $$(eco_inputs_$$*) $$(fi
 
 build/%/5_eco.odb: build/%/eco.stamp
 	$(foreach script,$(eco_runs_$*),$(if $(filter %.sh,$(script)),\
-	    LEVEL=$* BLOCK_VIEWS=final THREADS=$(threads_$*) OPENROAD=$(OPENROAD) $(script),\
+	    LEVEL=$* BLOCK_VIEWS=final THREADS=$(threads_route_$*) OPENROAD=$(OPENROAD) $(script),\
 	    $(call run_openroad,$*,$(script),5_$(basename $(notdir $(script))),final)) && ) true
 
 build/%/final.stamp: build/%/5_eco.odb flow/final.tcl $$(call route_tcl,$$*) FORCE

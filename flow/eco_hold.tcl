@@ -1,6 +1,13 @@
 # ============================================================================
-# eco_hold.tcl : slew, hold and setup repair on the routed top
+# eco_hold.tcl : delay cells on the routed top's hold paths
 # ============================================================================
+# Routing cost the top up to 13.6 ps of hold against global route, more than
+# the 10 ps margin that the tree and global-route repairs keep, and threshold
+# swaps alone left two endpoints at -3.5 ps at FF and one at -1.6 ps at SS
+# (make signoff 12). Every path within the margin gets a delay cell here, on
+# the swapped database, and flow/eco_route.sh routes the new and split nets.
+# No other repair runs: a setup repair ahead of the incremental route times
+# every net on the global route's estimate (flow/retired/eco_repair.tcl).
 
 source flow/settings_$::env(LEVEL).tcl
 source flow/settings_$::env(LEVEL)_route.tcl
@@ -50,15 +57,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Slews
-# ----------------------------------------------------------------------------
-# The setup repair at global route removed buffers that its slew repair had
-# set, and the routed wires carry 14 to 72% more capacitance than the
-# estimate, so 36 pins of the routed top broke the 320 ps limit at SS (make
-# signoff 4). The repair runs again here on the extracted wires.
-repair_design -slew_margin $eco_slew_margin -cap_margin 5
-
-# ----------------------------------------------------------------------------
 # Delay cells
 # ----------------------------------------------------------------------------
 # Every path within the hold margin gets a delay cell at the input pin
@@ -75,7 +73,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     # the timing under the paths and leave them dangling (a crash).
     set paths {}
     foreach path [find_timing_paths -path_delay min -group_path_count 5000 \
-                      -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+                      -endpoint_path_count 1 -slack_max $eco_delay_margin] {
         set names {}
         foreach point [get_property $path points] {
             lappend names [get_full_name [get_property $point pin]]
@@ -123,25 +121,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 report_worst_slack -min
 
-# ----------------------------------------------------------------------------
-# Setup by sizing and buffering
-# ----------------------------------------------------------------------------
-# The threshold swaps leave paths whose cells are already in the fastest
-# flavour: the crossbar's lane_word_a[571] missed by 4.9 ps at SS behind an
-# AO21x1 that drove 17.9 fF at 205 ps of slew (run anteater_ime signoff 6).
-# Such cells are sized up, buffered, cloned or have their inputs swapped
-# here; every net on a cell whose master or connections changed is routed
-# again with the rest. Buffer removal is left out: it would undo the slew
-# repair above.
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 report_worst_slack -max
-report_worst_slack -min
 
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
-# Only new and resized cells may move. Every net on a new, resized or rewired
-# cell is routed again, under its old name as well as its new one.
+# Only the new cells may move. Every net on a new or rewired cell is routed
+# again, under its old name as well as its new one.
 set locked  {}
 set changed 0
 set rewired 0

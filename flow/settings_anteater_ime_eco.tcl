@@ -6,6 +6,11 @@ set eco_setup_margin  5.0
 set eco_hold_margin   5.0
 
 set eco_clock_slew        55.0
+# Hold paths within this margin at either corner get a delay cell
+# (eco_hold.tcl). Flat timing read the paths from the slices into the top
+# 2.5 ps worse at SS than the top's own timing (u_slice_b0/lane_sum[60],
+# flat timing 6), and the slice keeps the same margin.
+set eco_delay_margin      8.0
 set eco_delay_cell        HB3xp67_ASAP7_75t_L
 set eco_delay_setup_room  100.0
 # How many pins back from the endpoint a delay cell may go (eco_hold.tcl)
