@@ -685,11 +685,15 @@ top's own cells would otherwise pass the limit alone.
 9. As-built floorplan and clocking
 ==================================
 
-The figures of this section are those of make signoff 12. The floorplan comes
-from flow/floorplan_anteater_ime.tcl, its floorplan report and the routed
-top database, and the clock arrivals from the sign-off runs ``anteater_ime
-signoff 11`` and ``ime_slice signoff 11``, from run clock arrival 2 and from
-run flat timing 6.
+The figures of this section are those of make signoff 12 with the top's ECO
+stage run again (run anteater_ime eco 8), which added delay cells on hold
+paths and left the floorplan and the clock tree as they were. The floorplan
+comes from flow/floorplan_anteater_ime.tcl, its floorplan report and the
+routed top database, and the clock arrivals from the sign-off runs
+``anteater_ime signoff 12`` and ``ime_slice signoff 12``, from run clock
+arrival 2, whose script read the same arrivals at every slice pin on the
+inputs of ``anteater_ime signoff 12`` (runs/anteater_ime_eco_8.rst), and from
+run flat timing 7.
 
 9.1 Outline
 -----------
@@ -772,7 +776,7 @@ and 617.2 ps at SS).
    Endpoints                       Corner  Earliest  Mean ps  Latest    Spread
    ==============================  ======  ========  =======  ========  =======
    top registers on ``clk``,       SS      605.5     650.4    682.3     76.8
-   9,985                           TT      445.2     483.1    509.0     63.7
+   9,985                           TT      445.2     483.1    508.9     63.7
                                    FF      354.8     388.8    411.5     56.7
    top registers on ``axi_clk``,   SS      614.2     617.2    622.0     7.8
    92                              TT      434.7     437.4    441.1     6.4
@@ -787,13 +791,13 @@ and 617.2 ps at SS).
 
 At SS the registers on port paths lie within 31.9 ps of the mean for ``clk``
 and 4.8 ps for ``axi_clk`` in the top, and within 26.6 ps in the slice. The
-worst clock-pin slew at TT is 39.7 ps in the top, at ``done_search_id_b``,
+worst clock-pin slew at TT is 39.5 ps in the top, at ``done_search_id_b``,
 and 42.2 ps in the slice.
 
 Added to the slice's own mean of 288.6 ps, the pin arrivals put the slices'
 registers about 37 ps after the mean of the top's ``clk`` registers at SS
 (399.1 + 288.6 against 650.4 ps). Sign-off sees the slices through their
-timing models, which are made from the slice's own run. Run flat timing 6
+timing models, which are made from the slice's own run. Run flat timing 7
 times the slices' netlists in place and measures a mean of
 629.1 ps at SS over their 31,224 registers, 21.4 ps before the top's mean,
 with engine B's slices about 29 ps ahead of engine A's. Note that the slice's
@@ -801,4 +805,4 @@ own run drives its ``clk`` pin from a ``BUFx2``, where in place each pin is
 driven by a ``BUFx12``. The top's ``axi_clk`` registers arrive 33.2 ps before
 the mean of its ``clk`` registers. The top's worst setup path at SS does not
 cross the slice boundary: it runs from ``refill_valid`` into
-``refill_ready_register`` (-9.9 ps).
+``refill_ready_register`` (-9.3 ps).

@@ -147,4 +147,8 @@ typical-only timing view are estimates.
    anteater_ime eco 7       ab2f02a  ECO        -23.4   -47.2   +5.0     n/a       0        n/a            make_signoff_12.rst
    clock arrival 2          41d1a15  GDS        n/a     n/a     n/a      n/a       n/a      n/a            clock_arrival_2.rst
    flat timing 6            41d1a15  GDS        -9.9    -12.7   -4.1     n/a       n/a      n/a            make_signoff_12.rst
+   anteater_ime eco 8       fd70dbb  ECO        -7.3    -7.3    +8.0     n/a       0        n/a            anteater_ime_eco_8.rst
+   ime_slice signoff 12     fd70dbb  GDS        +7.4    0       +8.0     n/a       0        13,242 core    anteater_ime_eco_8.rst
+   anteater_ime signoff 12  fd70dbb  GDS        -9.3    -11.4   +8.0     n/a       0        139,153 core   anteater_ime_eco_8.rst
+   flat timing 7            fd70dbb  GDS        -9.3    -11.4   +7.1     n/a       n/a      n/a            anteater_ime_eco_8.rst
    =======================  =======  =========  ======  ======  =======  ========  =======  =============  ============================

@@ -1,17 +1,17 @@
 name,figure,value
 anteater_ime,bench_mb_cycles,544
-anteater_ime,cell_area_um2,7883.61
+anteater_ime,cell_area_um2,7888.86
 anteater_ime,core_area_um2,139153
 anteater_ime,die_area_um2,139968
 anteater_ime,excepted_endpoints,80
 anteater_ime,exceptions,4
-anteater_ime,hold_slack_ns,-0.003466
+anteater_ime,hold_slack_ns,0.007983
 anteater_ime,period_ns,0.888889
-anteater_ime,power_mw,235.311
-anteater_ime,setup_slack_ns,-0.009948
+anteater_ime,power_mw,235.312
+anteater_ime,setup_slack_ns,-0.009309
 anteater_ime,synth_cells,40100
 anteater_ime,timed_endpoints,47920
-anteater_ime,wire_length_um,970171
+anteater_ime,wire_length_um,970198
 ime_slice,bench_mb_cycles,544
 ime_slice,cell_area_um2,5315.2
 ime_slice,core_area_um2,13241.6

@@ -8,21 +8,23 @@ eight copies of the hardened slice `ime_slice` (one reference bank of two
 SRAMs and one SAD lane each) and its own crossbar, sequencer, merges,
 comparator and registers: 16 SRAMs in all.
 
-The design is **not signed off**. Make signoff 12 (build inputs of commit
-`41d1a15`, runs/make_signoff_12.rst) rebuilt both levels from an empty build
-folder with the error-reporting mend of the top's core registers. The
-slice's sign-off (run ime_slice signoff 11) ends `SIGNOFF PASS`. The top's
-sign-off on its layout repaired by threshold swaps (run anteater_ime
-signoff 11) ends `SIGNOFF OPEN`, 28 checks passed, open only on slack:
-setup -9.9 ps at SS on 2 endpoints from `refill_valid`, hold -3.5 ps at FF
-on 2 endpoints and -1.6 ps at SS on 1. Its DRC, LVS, bench, coverage,
-mutants, equivalence, gate simulation, IR drop and constraint checks pass.
+The design is **not signed off**. The layout is that of make signoff 12
+(build inputs of commit `41d1a15`, runs/make_signoff_12.rst) with the top's
+ECO stage of commit `fd70dbb`, which sets delay cells on the routed top's
+hold paths after its threshold swaps (run anteater_ime eco 8,
+runs/anteater_ime_eco_8.rst). The slice's sign-off (run ime_slice
+signoff 12) ends `SIGNOFF PASS`. The top's sign-off (run anteater_ime
+signoff 12) ends `SIGNOFF OPEN`, 28 checks passed, open only on slack:
+setup -9.3 ps at SS on 2 endpoints from `refill_valid`. Hold is met at
+every corner in both modes, and its DRC, LVS, bench, coverage, mutants,
+equivalence, gate simulation, IR drop and constraint checks pass.
 
 ![ime_slice routed](runs/ime_slice_routed.png)
 
 ![anteater_ime routed](runs/anteater_ime_routed.png)
 
-Both pictures are of make signoff 12, drawn by the final reports
+The slice's picture is of make signoff 12 and the top's of run anteater_ime
+eco 8, drawn by the final reports
 (`flow/report_final.tcl`) and scaled by `flow/shrink_picture.py`.
 
 ## Targets and results
@@ -33,62 +35,71 @@ are power and IR drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +7.4 ps at SS | ime_slice signoff 11 |
-| Hold, slice | no negative slack | met: +8.0 ps | ime_slice signoff 11 |
-| Core clock, top | 888.9 ps | setup -9.9 ps at SS, 2 endpoints, `refill_valid` to `refill_ready_register` and `u_refill.tail_valid` | anteater_ime signoff 11 |
-| Hold, top | no negative slack | -3.5 ps at FF (2 endpoints), -1.6 ps at SS (1) | anteater_ime signoff 11 |
+| Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +7.4 ps at SS | ime_slice signoff 12 |
+| Hold, slice | no negative slack | met: +8.0 ps | ime_slice signoff 12 |
+| Core clock, top | 888.9 ps | setup -9.3 ps at SS, 2 endpoints, `refill_valid` to `refill_ready_register` and `u_refill.tail_valid` | anteater_ime signoff 12 |
+| Hold, top | no negative slack | met: +8.0 ps at FF, +10.1 ps at SS, both modes | anteater_ime signoff 12 |
 | Sustained cycles per macroblock | at most 570 | 544 | bench `test=workload`, both sign-off runs |
-| Read latency, every bank | same, at most 8 | 5 from every bank to engine A, synthesized and routed netlists | make signoff 12 |
-| Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | make signoff 12 |
-| Slice cells | planned 24,000, bar 72,000 | 35,733 at synthesis, 42,878 routed (taps included) | ime_slice signoff 11 |
-| Top cells, own | planned 16,000, bar 48,000 | 40,100 at synthesis, 54,760 routed (taps included) | anteater_ime signoff 11 |
-| Slice utilization | 54% (routed) | 53.8% | ime_slice signoff 11 |
-| Outline | 4:3, goal at most 141,400 um2 | 432.0 by 324.0 um, 139,968 um2 | anteater_ime signoff 11 |
+| Read latency, every bank | same, at most 8 | 5 from every bank to engine A, synthesized and routed netlists | anteater_ime eco 8 |
+| Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | anteater_ime eco 8 |
+| Slice cells | planned 24,000, bar 72,000 | 35,733 at synthesis, 42,878 routed (taps included) | ime_slice signoff 12 |
+| Top cells, own | planned 16,000, bar 48,000 | 40,100 at synthesis, 54,820 routed (taps included) | anteater_ime signoff 12, anteater_ime eco 8 |
+| Slice utilization | 54% (routed) | 53.8% | ime_slice signoff 12 |
+| Outline | 4:3, goal at most 141,400 um2 | 432.0 by 324.0 um, 139,968 um2 | anteater_ime signoff 12 |
 | Channels and spine | at most 12 um | widest 11.88 um in both rows | own checks 4 |
 | Engine separation, pins | A west, B east; south pin order | pass | own checks 4 |
-| Top global-route overflow | 0 | 0 | anteater_ime grt 18, make signoff 12 |
-| DRC, LVS, routing, slice | clean | pass | ime_slice signoff 11 |
-| DRC, LVS, routing, top | clean | pass; router 0 violations after 52 min | anteater_ime signoff 11 |
-| SLVT share | at most 32% | 0.3% slice, 0.9% top | final reports, make signoff 12 |
-| Static IR drop, slice | 0.5% | 0.38% at 26.1 mW | ime_slice signoff 11 |
-| Static IR drop, top | 1.5% | 1.04% worst rail, slices' power counted (235.3 mW, estimate) | anteater_ime signoff 11 |
-| Slews | Liberty's limits | met at both levels | ime_slice signoff 11, anteater_ime signoff 11 |
+| Top global-route overflow | 0 | 0 | anteater_ime grt 19, make signoff 12 |
+| DRC, LVS, routing, slice | clean | pass | ime_slice signoff 12 |
+| DRC, LVS, routing, top | clean | pass; router 0 violations after the route and after the ECO route | anteater_ime signoff 12 |
+| SLVT share | at most 32% | 0.3% slice, 0.9% top | final reports, make signoff 12 and anteater_ime eco 8 |
+| Static IR drop, slice | 0.5% | 0.38% at 26.1 mW | ime_slice signoff 12 |
+| Static IR drop, top | 1.5% | 1.04% worst rail, slices' power counted (235.3 mW, estimate) | anteater_ime signoff 12 |
+| Slews | Liberty's limits | met at both levels | ime_slice signoff 12, anteater_ime signoff 12 |
 | Line and branch coverage | 90% | slice 100% and 100%, top 100% and 98.6% | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 of 30 and 15 of 20; top 28 of 30 and 17 of 20 | sign-off `mutants`; runs/mutants_1.rst to runs/mutants_4.rst |
-| Scan shift, every chain | passes | slice 4 chains, flat top 40 chains | make signoff 12 |
-| Flat timing, top with eight slices | setup and hold met | setup -9.9 ps at SS (the top's `refill_valid` path), hold -4.1 ps at SS (`u_slice_b0/lane_sum[60]` into the top), -3.5 ps at FF; top into slices +5.1 ps | flat timing 6, make signoff 12 |
+| Scan shift, every chain | passes | slice 4 chains, flat top 40 chains | anteater_ime eco 8 |
+| Flat timing, top with eight slices | setup and hold met | setup -9.3 ps at SS (the top's `refill_valid` path); hold met, +8.0 ps at SS and +7.1 ps at FF in both modes; top into slices +5.1 ps | flat timing 7, anteater_ime eco 8 |
 
 ## Status
 
 Figures below come from the records in `runs/`, each of which names its
-commit. The last build is make signoff 12 (runs/make_signoff_12.rst).
+commit. The last build is make signoff 12 (runs/make_signoff_12.rst) with
+the top's ECO stage run again at commit `fd70dbb` (run anteater_ime eco 8,
+runs/anteater_ime_eco_8.rst).
 
 Closed in this state:
-- Slice: `SIGNOFF PASS`, 27 checks (run ime_slice signoff 11), and its
+- Slice: `SIGNOFF PASS`, 27 checks (run ime_slice signoff 12), and its
   routed floorplan check (`CHECK PASS`, 4 chains, longest 976).
+- Hold of the top: met at SS (+10.1 ps), TT (+11.8 ps) and FF (+8.0 ps) in
+  both modes (run anteater_ime signoff 12), and flat across both levels at
+  SS (+8.0 ps) and FF (+7.1 ps) in both modes (run flat timing 7). The
+  top's ECO stage sets a delay cell on every hold path within 8 ps at
+  either corner after the threshold swaps and routes the new nets
+  (`flow/eco_hold.tcl`, `flow/eco_route.sh`, commit `fd70dbb`).
 - Error reporting: ERROR_STATUS bits 1 and 2 are set once for each error,
   from the lane flags, and no lane flag of a word loaded before a one-cycle
   reset is reported (`95055dd`). The bench runs `error_clear` and
   `reset_inject` fail on the RTL before the mend and pass after it
-  (`a52feb4`), and pass in both sign-off runs of make signoff 12. The top's
-  equivalence, RTL comparison, gate simulation, coverage and mutants pass on
-  the changed RTL and its netlist (run anteater_ime signoff 11).
-- Top, every sign-off check but slack (run anteater_ime signoff 11): DRC,
+  (`a52feb4`), and pass in both sign-off runs (ime_slice signoff 12,
+  anteater_ime signoff 12). The top's equivalence, RTL comparison, gate
+  simulation, coverage and mutants pass on the changed RTL and its netlist
+  (run anteater_ime signoff 12).
+- Top, every sign-off check but slack (run anteater_ime signoff 12): DRC,
   LVS, routing, grid, IR drop (1.04%), power, clocks, electrical limits,
   bench (15 of 15 runs), coverage, mutants, equivalence, gate simulation and
   the constraint checks.
 - The refill port paths of make signoff 10 (`refill_data` into
-  `refill_code`, -14.1 ps) are met, with +4.4 ps or more in the flow's final
-  timing, after the refill entry registers' gate copies were balanced each
+  `refill_code`, -14.1 ps) are met, with +2.4 ps or more at sign-off (run
+  anteater_ime signoff 12), after the refill entry registers' gate copies were balanced each
   on its own and given 30 ps more setup uncertainty at the tree and global
   route (`ff976bc`, `6a0ed57`, `0d9a8b8`).
-- Own checks on make signoff 12's layout: both routed floorplan checks
+- Own checks on the layout of run anteater_ime eco 8: both routed floorplan checks
   (`CHECK PASS`), read latency (5 and 7 cycles from every bank), four-state,
   scan shift through every chain of both levels, the south pin table and the
   hand-off views (`READBACK PASS`).
 - As-built figures: section 9 of the Design Specification and the
-  integration notes give make signoff 12's floorplan, pins, clock arrivals
-  (run clock arrival 2), power, IR drop and open items.
+  integration notes give the floorplan, pins, clock arrivals, power, IR
+  drop and open items of the layout of run anteater_ime eco 8.
 - Unit tests: eight, with `make unit-flags`, which catches the top mutant
   that sign-off's bench cannot reach (runs/mutants_4.rst).
 - Specification, interface specification, integration notes and review
@@ -98,24 +109,16 @@ Closed in this state:
   an empty environment and a HOME that does not exist.
 
 Open:
-- Top slack (run anteater_ime signoff 11): setup -9.9 ps at SS from
-  `refill_valid` into `refill_ready_register` and `u_refill.tail_valid`,
-  which are clocked 70 ps before the port budgets' reference register; hold
-  -3.5 ps at FF into `u_sequencer.active_macroblocks[7]` and
-  `inject_armed_lockstep`, and -1.6 ps at SS into
-  `u_merge_b.capture_sum[60]`. An ECO route (run anteater_ime eco 6) met
-  hold but left setup -23.0 ps in the flow, because the route drew the
-  `refill_valid` net again. A second one with 30 ps of setup margin ahead
-  of the route (run anteater_ime eco 7) ended the same (-23.4 ps), since its
-  repair times that net on the global route's estimate. The fix lies ahead
-  of routing: the extra setup uncertainty of the refill entry registers for
-  the three `refill_valid` registers, and a buffer near the AND3x4 on their
-  long input net. Neither ECO layout was signed off, and the flow's default
-  repair stays the threshold swaps (`b9f9555`).
-- Flat timing 6 fails on the paths above (hold -4.1 ps at SS into
-  `u_merge_b.capture_sum[60]` flat, -1.6 ps in sign-off) and on the slice
-  port budgets: 1,831 of 36,384 figures lie outside the specification's
-  budgets of 60% of the period.
+- Top setup (run anteater_ime signoff 12): -9.3 ps at SS from
+  `refill_valid` into `refill_ready_register` and `u_refill.tail_valid`
+  (-2.1 ps), which are clocked 70 ps before the port budgets' reference
+  register, behind a wire of about 144 um, mostly on M2 to M4, from the
+  spine into an AND3x4 in the band. The extra setup uncertainty that the
+  refill entry registers get at the tree and global route does not cover
+  these registers.
+- Flat timing 7 fails on that setup path and on the slice port budgets:
+  1,827 of 36,384 figures lie outside the specification's budgets of 60% of
+  the period.
 - Slice budgets: derived from flat timing 5 with a margin of 10 ps
   (runs/flat_timing_5_budgets.rst), not yet in the slice's SDC, and the
   slice not built against them.
@@ -145,10 +148,12 @@ Open:
   replaces the word, on which every run passes.
 - Cell counts are above plan (slice 35,733 against 24,000, top 40,100
   against 16,000), inside sign-off's bar.
-- No ECO script or patch of an earlier layout stands in the tree: the
-  top's repair after routing is a stage of the flow (`flow/eco_swap.tcl`,
-  `flow/eco_apply.tcl`, `flow/eco_hold.tcl`, `flow/eco_route.sh`), rerun
-  from committed files by `make`.
+- The top's repair after routing is a stage of the flow
+  (`flow/eco_swap.tcl`, `flow/eco_apply.tcl`, `flow/eco_hold.tcl`,
+  `flow/eco_route.sh`), rerun from committed files by `make`. One ECO
+  script that the layout no longer needs stands outside the build and CI:
+  `flow/retired/eco_repair.tcl`, the slew, hold and setup repair that ran
+  as `flow/eco_hold.tcl` with `make TOP_ECO_ROUTE=1` at commit `d3b70f8`.
 - Release 1.0 is not made.
 
 ## Layout of the repository
