@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_hold.tcl : delay cells on the routed top's hold paths
+# eco_hold.tcl : delay cells on hold paths and repeaters on long setup wires
 # ============================================================================
 # Routing cost the top up to 13.6 ps of hold against global route, more than
 # the 10 ps margin that the tree and global-route repairs keep, and threshold
@@ -55,6 +55,68 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 global_route -start_incremental
+set touched {}
+
+# ----------------------------------------------------------------------------
+# Repeaters on long wires of setup paths
+# ----------------------------------------------------------------------------
+# The routed wire from the spine into the band on refill_valid's path runs
+# about 144 um, mostly on M2 to M4, behind a BUFx12f, and left
+# refill_ready_register 9.3 ps short at SS (run anteater_ime signoff 12).
+# The repairs ahead of the route time such a wire on an estimate and leave
+# it. Here, on the extracted wires, each wire on a path within the setup
+# margin that costs more than eco_wire_delay_limit between its driver and
+# its only load gets a repeater halfway between the two, which legalization
+# moves to the nearest free site. A net with more loads keeps its wires: a
+# repeater on one of them left the driver its other wire and added a stage,
+# and took refill_data[34] from +2.4 to -12.3 ps (run anteater_ime eco 9).
+# The pins are all named before any other query (see the delay cells below).
+set long_wires {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+    set driver ""
+    foreach point [get_property $path points] {
+        set pin     [get_property $point pin]
+        set name    [get_full_name $pin]
+        set arrival [get_property $point arrival]
+        set is_port [expr {[get_ports -quiet $name] ne "" && [get_pins -quiet $name] eq ""}]
+        if {!$is_port && [get_property $pin direction] eq "input" && $driver ne ""} {
+            lassign $driver driver_name driver_arrival
+            set delay [expr {$arrival - $driver_arrival}]
+            set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] \
+                                    -filter "direction == input"]]
+            if {$delay > $eco_wire_delay_limit && $loads == 1} {
+                lappend long_wires [list $driver_name $name $delay]
+            }
+            set driver ""
+        } elseif {$is_port || [get_property $pin direction] eq "output"} {
+            set driver [list $name $arrival]
+        }
+    }
+}
+set long_wires [lsort -unique -index 1 $long_wires]
+set repeaters 0
+foreach wire $long_wires {
+    lassign $wire driver_name load_name delay
+    set load [get_pins $load_name]
+    set load_box [[sta::sta_to_db_pin $load] getBBox]
+    set driver_pin [get_pins -quiet $driver_name]
+    if {$driver_pin eq ""} {
+        # A port drives it: its pin shape is the start of the wire.
+        set driver_box [[lindex [[[ord::get_db_block] findBTerm $driver_name] getBPins] 0] getBBox]
+    } else {
+        set driver_box [[sta::sta_to_db_pin $driver_pin] getBBox]
+    }
+    set x [ord::dbu_to_microns [expr {([$load_box xMin] + [$load_box xMax] + [$driver_box xMin] + [$driver_box xMax]) / 4}]]
+    set y [ord::dbu_to_microns [expr {([$load_box yMin] + [$load_box yMax] + [$driver_box yMin] + [$driver_box yMax]) / 4}]]
+    puts [format "eco_hold: %.1f ps of wire from %s to %s, repeater at %.2f %.2f" $delay $driver_name $load_name $x $y]
+    lappend touched [[[sta::sta_to_db_pin $load] getNet] getName]
+    insert_buffer -buffer_cell $eco_repeater_cell -load_pins $load -location [list $x $y] \
+        -buffer_name eco_wire_$repeaters -net_name eco_wire_${repeaters}_net
+    lappend touched eco_wire_${repeaters}_net
+    incr repeaters
+}
+puts "eco_hold: $repeaters repeaters on long wires of setup paths"
 
 # ----------------------------------------------------------------------------
 # Delay cells
@@ -66,7 +128,6 @@ global_route -start_incremental
 # missed hold at FF by 1.85 ps from u_refill.tail_entry[23], run anteater_ime
 # signoff 6). The new nets have no wires yet, which shortens their delay, so
 # a path that one cell does not mend gets another, up to three.
-set touched {}
 set added   0
 for {set pass 0} {$pass < 3} {incr pass} {
     # The paths' pins are all named before any other query, which would update

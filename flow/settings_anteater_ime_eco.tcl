@@ -12,6 +12,10 @@ set eco_clock_slew        55.0
 # flat timing 6), and the slice keeps the same margin.
 set eco_delay_margin      8.0
 set eco_delay_cell        HB3xp67_ASAP7_75t_L
+# Wires on setup paths within eco_setup_margin that cost more than this (ps)
+# from driver to load get a repeater of this kind halfway (eco_hold.tcl).
+set eco_wire_delay_limit  40.0
+set eco_repeater_cell     BUFx12f_ASAP7_75t_SL
 set eco_delay_setup_room  100.0
 # How many pins back from the endpoint a delay cell may go (eco_hold.tcl)
 set eco_delay_depth       8
