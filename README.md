@@ -105,7 +105,7 @@ Closed in this state:
 - Specification, interface specification, integration notes and review
   table (`doc/`). RTL freeze at commit `035657a` (runs/rtl_freeze.rst);
   changes since then name their reason in the commit.
-- CI: `.ci/run` passed on a clean clone of commit `a03d6ce` in 605 s, with
+- CI: `.ci/run` passed on a clean clone of commit `78134b4` in 660 s, with
   an empty environment and a HOME that does not exist.
 
 Open:
