@@ -106,7 +106,8 @@ Closed in this state:
   table (`doc/`). RTL freeze at commit `035657a` (runs/rtl_freeze.rst);
   changes since then name their reason in the commit.
 - CI: `.ci/run` passed on a clean clone of commit `78134b4` in 660 s, with
-  an empty environment and a HOME that does not exist.
+  only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set and a HOME that does
+  not exist.
 
 Open:
 - Top setup (run anteater_ime signoff 12): -9.3 ps at SS from
