@@ -17,14 +17,16 @@ and registers are specified in the Anteater-IME Design Specification and the
 Anteater-IME Interface Specification, and the as-built floorplan is in
 section 9 of the Design Specification.
 
-The block is not signed off. The open items are listed in section 8, and
-every figure below names the run that gave it. The layout is that of make
-signoff 12 with the top's ECO stage run again (run anteater_ime eco 8),
-whose sign-off runs are ``ime_slice signoff 12`` and ``anteater_ime
-signoff 12``. The ECO stage added delay cells and their wires and changed
-neither outline, pins, scan chains nor clock tree. Figures read from the
-routed databases are marked make signoff 12, and those of the project's own
-checks on the ECO layout anteater_ime eco 8.
+Both levels pass sign-off, and the flat timing of the top with its slices
+meets setup and hold; the slice port budgets of the specification are not
+met (section 8). Every figure below names the run that gave it. The layout
+is that of make signoff 12 with the top's ECO stage run again (run
+anteater_ime eco 10), whose sign-off runs are ``ime_slice signoff 12`` and
+``anteater_ime signoff 13``. The ECO stage added one repeater, delay cells
+and their wires, and changed neither outline, pins, scan chains nor clock
+tree. Figures read from the routed databases are marked make signoff 12,
+and those of the project's own checks on the ECO layout anteater_ime
+eco 10.
 
 The outline is given below.
 
@@ -37,7 +39,7 @@ The outline is given below.
    die area                     139,968 um2              make signoff 12
    core, inset on every side    0.540 um                 make signoff 12
    aspect ratio                 4:3                      make signoff 12
-   signal routing layers        M1 to M7                 anteater_ime signoff 12
+   signal routing layers        M1 to M7                 anteater_ime signoff 13
    supply layers                M8, M9                   make signoff 12
    slice die                    103.680 x 129.330 um     ime_slice signoff 12
    ===========================  =======================  =================================
@@ -129,14 +131,14 @@ Every clock is given an uncertainty of 27 ps for setup and 8 ps for hold.
 
 Every register is clocked on the rising edge. The duty cycle is timed as 50%,
 and the narrowest pulse-width slack is 309.5 ps at SS (anteater_ime signoff
-12).
+13).
 
 3.2 Clock insertion
 -------------------
 
 Each clock is buffered from its port inside the block, and no clock leaves it.
 The mean arrival of each clock at the top's own registers is given below at
-each corner (anteater_ime signoff 12). The slices' registers are fed by
+each corner (anteater_ime signoff 13). The slices' registers are fed by
 a tree of their own, whose latencies are given in section 9.3 of the
 Anteater-IME Design Specification.
 
@@ -212,7 +214,7 @@ lengths are listed below, from the scan reports of make signoff 12.
    ========  ===========  ===========  ==============================
 
 Each slice's chains hold 976, 976, 976 and 973 flip-flops. A shift through
-every chain of both levels passed in ``make scan`` (anteater_ime eco 8).
+every chain of both levels passed in ``make scan`` (anteater_ime eco 10).
 
 5. Power
 ========
@@ -257,8 +259,8 @@ power of the slice's own run. The current is at 0.70 V.
    Level                             Power mW  Current mA  Run
    ================================  ========  ==========  ==================================
    ``ime_slice``, each copy          26.1      37.3        ime_slice signoff 12
-   ``anteater_ime``, own cells       26.5      37.8        anteater_ime signoff 12
-   ``anteater_ime`` with 8 slices    235.3     336.2       anteater_ime signoff 12
+   ``anteater_ime``, own cells       26.5      37.8        anteater_ime signoff 13
+   ``anteater_ime`` with 8 slices    235.3     336.2       anteater_ime signoff 13
    ================================  ========  ==========  ==================================
 
 These figures are estimates. Each SRAM counts with the power of its
@@ -281,7 +283,7 @@ and package must be budgeted outside the 2%. The results are given below.
    Level             Limit  VDD               VSS               Run
    ================  =====  ================  ================  =============================
    ``ime_slice``     0.5%   0.25% (1.73 mV)   0.38% (2.65 mV)   ime_slice signoff 12
-   ``anteater_ime``  1.5%   0.96% (6.75 mV)   1.04% (7.31 mV)   anteater_ime signoff 12
+   ``anteater_ime``  1.5%   0.96% (6.75 mV)   1.04% (7.31 mV)   anteater_ime signoff 13
    sum               2.0%   1.21%             1.42%
    ================  =====  ================  ================  =============================
 
@@ -352,24 +354,17 @@ The figures below rest on estimated models, and must be read as estimates.
 8. Known limits
 ===============
 
-The block is not signed off. ``ime_slice signoff 12`` ended in SIGNOFF PASS.
-``anteater_ime signoff 12`` ended open on its setup slack alone, with the
-miss below on the pending list, and none of its other checks failed. Hold is
-met at every corner in both modes, at the top and flat. Flat timing, which is
-also on the pending list, failed on the same setup path and on the slice port
-budgets.
+``ime_slice signoff 12`` and ``anteater_ime signoff 13`` ended in SIGNOFF
+PASS. Flat timing of the top with its eight slices (run flat timing 8) meets
+setup (+4.2 ps at SS) and hold (+8.0 ps at SS, +7.1 ps at FF) in both
+modes. The item below is open and on the pending list.
 
 .. table:: Open items
 
    ==========================  ==================================================  ============================
    Item                        Figure                                              Run
    ==========================  ==================================================  ============================
-   top setup                   -9.3 ps at SS on 2 endpoints, from                  anteater_ime signoff 12
-                               ``refill_valid`` into ``refill_ready_register``
-                               and ``u_refill.tail_valid``
-   flat timing                 setup -9.3 ps at SS from ``refill_valid``; hold     flat timing 7
-                               met, +8.0 ps at SS and +7.1 ps at FF
-   slice port budgets          1,827 of 36,384 flat port figures outside the       flat timing 7
+   slice port budgets          1,826 of 36,384 flat port figures outside the       flat timing 8
                                slice's budgets, worst ``bank_rdata`` at SS,
                                675.2 ps against 533.3 ps
    ==========================  ==================================================  ============================

@@ -686,14 +686,14 @@ top's own cells would otherwise pass the limit alone.
 ==================================
 
 The figures of this section are those of make signoff 12 with the top's ECO
-stage run again (run anteater_ime eco 8), which added delay cells on hold
-paths and left the floorplan and the clock tree as they were. The floorplan
-comes from flow/floorplan_anteater_ime.tcl, its floorplan report and the
-routed top database, and the clock arrivals from the sign-off runs
-``anteater_ime signoff 12`` and ``ime_slice signoff 12``, from run clock
-arrival 2, whose script read the same arrivals at every slice pin on the
-inputs of ``anteater_ime signoff 12`` (runs/anteater_ime_eco_8.rst), and from
-run flat timing 7.
+stage run again (run anteater_ime eco 10), which added a repeater and delay
+cells on data paths and left the floorplan and the clock tree as they were.
+The floorplan comes from flow/floorplan_anteater_ime.tcl, its floorplan
+report and the routed top database, and the clock arrivals from the
+sign-off runs ``anteater_ime signoff 13`` and ``ime_slice signoff 12``, from
+run clock arrival 2, whose script read the same arrivals at the slice pins,
+to 0.1 ps, on the inputs of ``anteater_ime signoff 13``
+(runs/anteater_ime_eco_9.rst), and from run flat timing 8.
 
 9.1 Outline
 -----------
@@ -797,12 +797,12 @@ and 42.2 ps in the slice.
 Added to the slice's own mean of 288.6 ps, the pin arrivals put the slices'
 registers about 37 ps after the mean of the top's ``clk`` registers at SS
 (399.1 + 288.6 against 650.4 ps). Sign-off sees the slices through their
-timing models, which are made from the slice's own run. Run flat timing 7
+timing models, which are made from the slice's own run. Run flat timing 8
 times the slices' netlists in place and measures a mean of
 629.1 ps at SS over their 31,224 registers, 21.4 ps before the top's mean,
 with engine B's slices about 29 ps ahead of engine A's. Note that the slice's
 own run drives its ``clk`` pin from a ``BUFx2``, where in place each pin is
 driven by a ``BUFx12``. The top's ``axi_clk`` registers arrive 33.2 ps before
 the mean of its ``clk`` registers. The top's worst setup path at SS does not
-cross the slice boundary: it runs from ``refill_valid`` into
-``refill_ready_register`` (-9.3 ps).
+cross the slice boundary: it runs from ``refill_data[34]`` into
+``refill_code[34]`` (+4.2 ps).

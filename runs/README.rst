@@ -151,4 +151,8 @@ typical-only timing view are estimates.
    ime_slice signoff 12     fd70dbb  GDS        +7.4    0       +8.0     n/a       0        13,242 core    anteater_ime_eco_8.rst
    anteater_ime signoff 12  fd70dbb  GDS        -9.3    -11.4   +8.0     n/a       0        139,153 core   anteater_ime_eco_8.rst
    flat timing 7            fd70dbb  GDS        -9.3    -11.4   +7.1     n/a       n/a      n/a            anteater_ime_eco_8.rst
+   anteater_ime eco 9       78134b4  ECO        -12.3   n/a     +8.0     n/a       0        n/a            anteater_ime_eco_9.rst
+   anteater_ime eco 10      3b2f376  ECO        +2.5    0       +8.0     n/a       0        n/a            anteater_ime_eco_9.rst
+   anteater_ime signoff 13  3b2f376  GDS        +4.2    0       +8.0     n/a       0        139,153 core   anteater_ime_eco_9.rst
+   flat timing 8            3b2f376  GDS        +4.2    0       +7.1     n/a       n/a      n/a            anteater_ime_eco_9.rst
    =======================  =======  =========  ======  ======  =======  ========  =======  =============  ============================

@@ -1,14 +1,14 @@
 name,figure,value
 anteater_ime,bench_mb_cycles,544
-anteater_ime,cell_area_um2,7888.86
+anteater_ime,cell_area_um2,7889.12
 anteater_ime,core_area_um2,139153
 anteater_ime,die_area_um2,139968
 anteater_ime,excepted_endpoints,80
 anteater_ime,exceptions,4
-anteater_ime,hold_slack_ns,0.007983
+anteater_ime,hold_slack_ns,0.007986
 anteater_ime,period_ns,0.888889
 anteater_ime,power_mw,235.312
-anteater_ime,setup_slack_ns,-0.009309
+anteater_ime,setup_slack_ns,0.004209
 anteater_ime,synth_cells,40100
 anteater_ime,timed_endpoints,47920
 anteater_ime,wire_length_um,970198

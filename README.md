@@ -8,23 +8,24 @@ eight copies of the hardened slice `ime_slice` (one reference bank of two
 SRAMs and one SAD lane each) and its own crossbar, sequencer, merges,
 comparator and registers: 16 SRAMs in all.
 
-The design is **not signed off**. The layout is that of make signoff 12
+Both levels end `SIGNOFF PASS`. The layout is that of make signoff 12
 (build inputs of commit `41d1a15`, runs/make_signoff_12.rst) with the top's
-ECO stage of commit `fd70dbb`, which sets delay cells on the routed top's
-hold paths after its threshold swaps (run anteater_ime eco 8,
-runs/anteater_ime_eco_8.rst). The slice's sign-off (run ime_slice
-signoff 12) ends `SIGNOFF PASS`. The top's sign-off (run anteater_ime
-signoff 12) ends `SIGNOFF OPEN`, 28 checks passed, open only on slack:
-setup -9.3 ps at SS on 2 endpoints from `refill_valid`. Hold is met at
-every corner in both modes, and its DRC, LVS, bench, coverage, mutants,
-equivalence, gate simulation, IR drop and constraint checks pass.
+ECO stage of commit `3b2f376`, which sets a repeater on a long wire of a
+setup path and delay cells on hold paths after the threshold swaps (run
+anteater_ime eco 10, runs/anteater_ime_eco_9.rst). The slice's sign-off
+(run ime_slice signoff 12) ends `SIGNOFF PASS`, 27 checks, and the top's
+(run anteater_ime signoff 13) `SIGNOFF PASS`, 29 checks: setup +4.2 ps at
+SS and hold +8.0 ps at FF, in both modes. Flat timing of the top with its
+eight slices meets setup and hold at SS and FF (run flat timing 8). Still
+open: the slice port budgets of the specification, which 1,826 of 36,384
+flat figures miss, and release 1.0, which is not made.
 
 ![ime_slice routed](runs/ime_slice_routed.png)
 
 ![anteater_ime routed](runs/anteater_ime_routed.png)
 
 The slice's picture is of make signoff 12 and the top's of run anteater_ime
-eco 8, drawn by the final reports
+eco 10, drawn by the final reports
 (`flow/report_final.tcl`) and scaled by `flow/shrink_picture.py`.
 
 ## Targets and results
@@ -37,69 +38,74 @@ are power and IR drop.
 |---|---|---|---|
 | Core clock, slice | 888.9 ps (1.125 GHz) | met: setup +7.4 ps at SS | ime_slice signoff 12 |
 | Hold, slice | no negative slack | met: +8.0 ps | ime_slice signoff 12 |
-| Core clock, top | 888.9 ps | setup -9.3 ps at SS, 2 endpoints, `refill_valid` to `refill_ready_register` and `u_refill.tail_valid` | anteater_ime signoff 12 |
-| Hold, top | no negative slack | met: +8.0 ps at FF, +10.1 ps at SS, both modes | anteater_ime signoff 12 |
+| Core clock, top | 888.9 ps | met: setup +4.2 ps at SS | anteater_ime signoff 13 |
+| Hold, top | no negative slack | met: +8.0 ps at FF, +10.1 ps at SS, both modes | anteater_ime signoff 13 |
 | Sustained cycles per macroblock | at most 570 | 544 | bench `test=workload`, both sign-off runs |
-| Read latency, every bank | same, at most 8 | 5 from every bank to engine A, synthesized and routed netlists | anteater_ime eco 8 |
-| Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | anteater_ime eco 8 |
+| Read latency, every bank | same, at most 8 | 5 from every bank to engine A, synthesized and routed netlists | anteater_ime eco 10 |
+| Engine B delay | exactly 2 cycles | 7 from every bank to engine B, 2 after A | anteater_ime eco 10 |
 | Slice cells | planned 24,000, bar 72,000 | 35,733 at synthesis, 42,878 routed (taps included) | ime_slice signoff 12 |
-| Top cells, own | planned 16,000, bar 48,000 | 40,100 at synthesis, 54,820 routed (taps included) | anteater_ime signoff 12, anteater_ime eco 8 |
+| Top cells, own | planned 16,000, bar 48,000 | 40,100 at synthesis, 54,821 routed (taps included) | anteater_ime signoff 13, anteater_ime eco 10 |
 | Slice utilization | 54% (routed) | 53.8% | ime_slice signoff 12 |
-| Outline | 4:3, goal at most 141,400 um2 | 432.0 by 324.0 um, 139,968 um2 | anteater_ime signoff 12 |
+| Outline | 4:3, goal at most 141,400 um2 | 432.0 by 324.0 um, 139,968 um2 | anteater_ime signoff 13 |
 | Channels and spine | at most 12 um | widest 11.88 um in both rows | own checks 4 |
 | Engine separation, pins | A west, B east; south pin order | pass | own checks 4 |
 | Top global-route overflow | 0 | 0 | anteater_ime grt 19, make signoff 12 |
 | DRC, LVS, routing, slice | clean | pass | ime_slice signoff 12 |
-| DRC, LVS, routing, top | clean | pass; router 0 violations after the route and after the ECO route | anteater_ime signoff 12 |
-| SLVT share | at most 32% | 0.3% slice, 0.9% top | final reports, make signoff 12 and anteater_ime eco 8 |
+| DRC, LVS, routing, top | clean | pass; router 0 violations after the route and after the ECO route | anteater_ime signoff 13 |
+| SLVT share | at most 32% | 0.3% slice, 0.9% top | final reports, make signoff 12 and anteater_ime eco 10 |
 | Static IR drop, slice | 0.5% | 0.38% at 26.1 mW | ime_slice signoff 12 |
-| Static IR drop, top | 1.5% | 1.04% worst rail, slices' power counted (235.3 mW, estimate) | anteater_ime signoff 12 |
-| Slews | Liberty's limits | met at both levels | ime_slice signoff 12, anteater_ime signoff 12 |
+| Static IR drop, top | 1.5% | 1.04% worst rail, slices' power counted (235.3 mW, estimate) | anteater_ime signoff 13 |
+| Slews | Liberty's limits | met at both levels | ime_slice signoff 12, anteater_ime signoff 13 |
 | Line and branch coverage | 90% | slice 100% and 100%, top 100% and 98.6% | sign-off `coverage`, both levels |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 of 30 and 15 of 20; top 28 of 30 and 17 of 20 | sign-off `mutants`; runs/mutants_1.rst to runs/mutants_4.rst |
-| Scan shift, every chain | passes | slice 4 chains, flat top 40 chains | anteater_ime eco 8 |
-| Flat timing, top with eight slices | setup and hold met | setup -9.3 ps at SS (the top's `refill_valid` path); hold met, +8.0 ps at SS and +7.1 ps at FF in both modes; top into slices +5.1 ps | flat timing 7, anteater_ime eco 8 |
+| Scan shift, every chain | passes | slice 4 chains, flat top 40 chains | anteater_ime eco 10 |
+| Flat timing, top with eight slices | setup and hold met | met: setup +4.2 ps at SS, hold +8.0 ps at SS and +7.1 ps at FF, both modes; top into slices +5.1 ps | flat timing 8, anteater_ime eco 10 |
 
 ## Status
 
 Figures below come from the records in `runs/`, each of which names its
 commit. The last build is make signoff 12 (runs/make_signoff_12.rst) with
-the top's ECO stage run again at commit `fd70dbb` (run anteater_ime eco 8,
-runs/anteater_ime_eco_8.rst).
+the top's ECO stage run again at commit `3b2f376` (run anteater_ime eco 10,
+runs/anteater_ime_eco_9.rst).
 
 Closed in this state:
 - Slice: `SIGNOFF PASS`, 27 checks (run ime_slice signoff 12), and its
   routed floorplan check (`CHECK PASS`, 4 chains, longest 976).
-- Hold of the top: met at SS (+10.1 ps), TT (+11.8 ps) and FF (+8.0 ps) in
-  both modes (run anteater_ime signoff 12), and flat across both levels at
-  SS (+8.0 ps) and FF (+7.1 ps) in both modes (run flat timing 7). The
-  top's ECO stage sets a delay cell on every hold path within 8 ps at
-  either corner after the threshold swaps and routes the new nets
-  (`flow/eco_hold.tcl`, `flow/eco_route.sh`, commit `fd70dbb`).
+- Top: `SIGNOFF PASS`, 29 checks (run anteater_ime signoff 13): setup
+  +4.2 ps at SS (`refill_data[34]` into `refill_code[34]`), hold +10.1 ps
+  at SS, +11.8 ps at TT and +8.0 ps at FF, in both modes; DRC, LVS,
+  routing, grid, IR drop (1.04%), power, clocks, electrical limits, bench
+  (15 of 15 runs), coverage, mutants, equivalence, gate simulation and the
+  constraint checks.
+- Flat timing of the top with its eight slices (run flat timing 8,
+  `FLAT PASS`): setup +4.2 ps at SS, hold +8.0 ps at SS and +7.1 ps at FF,
+  in both modes.
+- The top's ECO stage (`flow/eco_hold.tcl`, `flow/eco_route.sh`) sets,
+  after the threshold swaps, a repeater on each wire of a setup path that
+  costs over 40 ps to its net's only load (one, on `refill_valid`'s wire
+  from the spine into the band, which took that path from -9.3 to
+  +41.6 ps), and a delay cell on every hold path within 8 ps at either
+  corner (60), and routes the new nets (commits `fd70dbb`, `3b2f376`).
 - Error reporting: ERROR_STATUS bits 1 and 2 are set once for each error,
   from the lane flags, and no lane flag of a word loaded before a one-cycle
   reset is reported (`95055dd`). The bench runs `error_clear` and
   `reset_inject` fail on the RTL before the mend and pass after it
   (`a52feb4`), and pass in both sign-off runs (ime_slice signoff 12,
-  anteater_ime signoff 12). The top's equivalence, RTL comparison, gate
+  anteater_ime signoff 13). The top's equivalence, RTL comparison, gate
   simulation, coverage and mutants pass on the changed RTL and its netlist
-  (run anteater_ime signoff 12).
-- Top, every sign-off check but slack (run anteater_ime signoff 12): DRC,
-  LVS, routing, grid, IR drop (1.04%), power, clocks, electrical limits,
-  bench (15 of 15 runs), coverage, mutants, equivalence, gate simulation and
-  the constraint checks.
+  (run anteater_ime signoff 13).
 - The refill port paths of make signoff 10 (`refill_data` into
-  `refill_code`, -14.1 ps) are met, with +2.4 ps or more at sign-off (run
-  anteater_ime signoff 12), after the refill entry registers' gate copies were balanced each
-  on its own and given 30 ps more setup uncertainty at the tree and global
+  `refill_code`, -14.1 ps) are met, with +4.2 ps or more at sign-off (run
+  anteater_ime signoff 13), after the refill entry registers' gate copies
+  were balanced each on its own and given 30 ps more setup uncertainty at the tree and global
   route (`ff976bc`, `6a0ed57`, `0d9a8b8`).
-- Own checks on the layout of run anteater_ime eco 8: both routed floorplan checks
+- Own checks on the layout of run anteater_ime eco 10: both routed floorplan checks
   (`CHECK PASS`), read latency (5 and 7 cycles from every bank), four-state,
   scan shift through every chain of both levels, the south pin table and the
   hand-off views (`READBACK PASS`).
 - As-built figures: section 9 of the Design Specification and the
   integration notes give the floorplan, pins, clock arrivals, power, IR
-  drop and open items of the layout of run anteater_ime eco 8.
+  drop and open items of the layout of run anteater_ime eco 10.
 - Unit tests: eight, with `make unit-flags`, which catches the top mutant
   that sign-off's bench cannot reach (runs/mutants_4.rst).
 - Specification, interface specification, integration notes and review
@@ -110,16 +116,10 @@ Closed in this state:
   not exist.
 
 Open:
-- Top setup (run anteater_ime signoff 12): -9.3 ps at SS from
-  `refill_valid` into `refill_ready_register` and `u_refill.tail_valid`
-  (-2.1 ps), which are clocked 70 ps before the port budgets' reference
-  register, behind a wire of about 144 um, mostly on M2 to M4, from the
-  spine into an AND3x4 in the band. The extra setup uncertainty that the
-  refill entry registers get at the tree and global route does not cover
-  these registers.
-- Flat timing 7 fails on that setup path and on the slice port budgets:
-  1,827 of 36,384 figures lie outside the specification's budgets of 60% of
-  the period.
+- Slice port budgets: flat timing 8 finds 1,826 of 36,384 figures outside
+  the specification's budgets of 60% of the period (worst `bank_rdata[93]`
+  of `u_slice_b2`, 675.2 ps against 533.3 ps at SS), so `make flat-timing`
+  fails on them.
 - Slice budgets: derived from flat timing 5 with a margin of 10 ps
   (runs/flat_timing_5_budgets.rst), not yet in the slice's SDC, and the
   slice not built against them.
