@@ -17,9 +17,9 @@ and registers are specified in the Anteater-IME Design Specification and the
 Anteater-IME Interface Specification, and the as-built floorplan is in
 section 9 of the Design Specification.
 
-Both levels pass sign-off, and the flat timing of the top with its slices
-meets setup and hold; the slice port budgets of the specification are not
-met (section 8). Every figure below names the run that gave it. The layout
+The block is not signed off. Both levels pass sign-off, and the flat timing
+of the top with its slices meets setup and hold, but the slice port budgets
+of the specification are not met (section 8). Every figure below names the run that gave it. The layout
 is that of make signoff 12 with the top's ECO stage run again (run
 anteater_ime eco 10), whose sign-off runs are ``ime_slice signoff 12`` and
 ``anteater_ime signoff 13``. The ECO stage added one repeater, delay cells
@@ -357,7 +357,9 @@ The figures below rest on estimated models, and must be read as estimates.
 ``ime_slice signoff 12`` and ``anteater_ime signoff 13`` ended in SIGNOFF
 PASS. Flat timing of the top with its eight slices (run flat timing 8) meets
 setup (+4.2 ps at SS) and hold (+8.0 ps at SS, +7.1 ps at FF) in both
-modes. The item below is open and on the pending list.
+modes. These runs judged make signoff 12's layout with the top's ECO stage
+run again, and no ``make signoff`` from a clean checkout has yet repeated
+them. The item below is open and on the pending list.
 
 .. table:: Open items
 

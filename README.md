@@ -8,17 +8,21 @@ eight copies of the hardened slice `ime_slice` (one reference bank of two
 SRAMs and one SAD lane each) and its own crossbar, sequencer, merges,
 comparator and registers: 16 SRAMs in all.
 
-Both levels end `SIGNOFF PASS`. The layout is that of make signoff 12
-(build inputs of commit `41d1a15`, runs/make_signoff_12.rst) with the top's
-ECO stage of commit `3b2f376`, which sets a repeater on a long wire of a
-setup path and delay cells on hold paths after the threshold swaps (run
-anteater_ime eco 10, runs/anteater_ime_eco_9.rst). The slice's sign-off
+The design is **not signed off**, although both levels end `SIGNOFF PASS`.
+`make flat-timing` fails on the slice port budgets, and no single `make
+signoff` from a clean checkout has yet given these results. The layout is
+that of make signoff 12 (build inputs of commit `41d1a15`,
+runs/make_signoff_12.rst) with the top's ECO stage of commit `3b2f376`,
+which sets a repeater on a long wire of a setup path and delay cells on
+hold paths after the threshold swaps (run anteater_ime eco 10,
+runs/anteater_ime_eco_9.rst). The slice's sign-off
 (run ime_slice signoff 12) ends `SIGNOFF PASS`, 27 checks, and the top's
 (run anteater_ime signoff 13) `SIGNOFF PASS`, 29 checks: setup +4.2 ps at
 SS and hold +8.0 ps at FF, in both modes. Flat timing of the top with its
 eight slices meets setup and hold at SS and FF (run flat timing 8). Still
 open: the slice port budgets of the specification, which 1,826 of 36,384
-flat figures miss, and release 1.0, which is not made.
+flat figures miss, a `make signoff` from a clean checkout, and release 1.0,
+which is not made.
 
 ![ime_slice routed](runs/ime_slice_routed.png)
 
@@ -155,6 +159,10 @@ Open:
   script that the layout no longer needs stands outside the build and CI:
   `flow/retired/eco_repair.tcl`, the slew, hold and setup repair that ran
   as `flow/eco_hold.tcl` with `make TOP_ECO_ROUTE=1` at commit `d3b70f8`.
+- No `make signoff` has run from a clean checkout since the ECO stage
+  changed: make signoff 12 ran at `41d1a15`, and only its ECO stage and
+  what follows ran again at `fd70dbb` and `3b2f376`, in its build folder.
+  Every stage before the ECO stage has the same inputs at both commits.
 - Release 1.0 is not made.
 
 ## Layout of the repository
