@@ -115,9 +115,8 @@ Closed in this state:
 - Specification, interface specification, integration notes and review
   table (`doc/`). RTL freeze at commit `035657a` (runs/rtl_freeze.rst);
   changes since then name their reason in the commit.
-- CI: `.ci/run` passed on a clean clone of commit `78134b4` in 660 s, with
-  only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set and a HOME that does
-  not exist.
+- CI: `.ci/run` passed on a clean clone of commit `ad10585` in 550 s, with
+  only PATH set and a HOME that does not exist.
 
 Open:
 - Slice port budgets: flat timing 8 finds 1,826 of 36,384 figures outside
