@@ -155,4 +155,6 @@ typical-only timing view are estimates.
    anteater_ime eco 10      3b2f376  ECO        +2.5    0       +8.0     n/a       0        n/a            anteater_ime_eco_9.rst
    anteater_ime signoff 13  3b2f376  GDS        +4.2    0       +8.0     n/a       0        139,153 core   anteater_ime_eco_9.rst
    flat timing 8            3b2f376  GDS        +4.2    0       +7.1     n/a       n/a      n/a            anteater_ime_eco_9.rst
+   ime_slice release 1      8ba672c  GDS        +7.4    0       +8.0     n/a       0        13,242 core    anteater_ime_eco_9.rst
+   anteater_ime release 1   8ba672c  GDS        +4.2    0       +8.0     n/a       0        139,153 core   anteater_ime_eco_9.rst
    =======================  =======  =========  ======  ======  =======  ========  =======  =============  ============================

@@ -149,3 +149,14 @@ check finds 1,826 of 36,384 figures outside the specification's budgets
 (worst ``u_slice_b2`` ``bank_rdata[93]`` at 675.2 ps against 533.3 ps at
 SS), because the slices have not been built to budgets derived from flat
 timing.
+
+Release bars
+------------
+
+Both levels were judged again with the release bars, each into a folder of
+its own (``signoff run signoff/ime_slice.toml --release -j 4 --out
+build/signoff_release/ime_slice`` and the same for ``anteater_ime`` at
+``-j 10``), on the same layouts. Both ended in SIGNOFF PASS:
+``ime_slice: 28 passed`` and ``anteater_ime: 30 passed``, the record check
+among them (15 of 15 figures against runs/signoff.csv). These runs make no
+release: the slice port budgets still fail flat timing 8.

@@ -81,6 +81,8 @@ Closed in this state:
   routing, grid, IR drop (1.04%), power, clocks, electrical limits, bench
   (15 of 15 runs), coverage, mutants, equivalence, gate simulation and the
   constraint checks.
+- The release bars of the sign-off command pass at both levels on the
+  same layouts (runs ime_slice release 1 and anteater_ime release 1).
 - Flat timing of the top with its eight slices (run flat timing 8,
   `FLAT PASS`): setup +4.2 ps at SS, hold +8.0 ps at SS and +7.1 ps at FF,
   in both modes.
